@@ -6,7 +6,7 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))[
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 MODES := func scan_shift bist
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_FILES := flow/settings.tcl flow/common.tcl
+FLOW_FILES := flow/settings.tcl flow/common.tcl flow/wire_rc.tcl
 
 export TOP RTL_FILES THREADS BUILD
 export QT_QPA_PLATFORM := offscreen

@@ -2,7 +2,7 @@ source flow/common.tcl
 set stage $::env(STAGE)
 set mode $::env(MODE)
 load_stage $stage $mode
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 estimate_parasitics -placement
 
 check_constraints $reports/$stage.$mode.check_setup.rpt

@@ -1,6 +1,6 @@
 source flow/common.tcl
 load_stage scan
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use $place_dont_use
 estimate_parasitics -placement
 

@@ -1,7 +1,7 @@
 source flow/common.tcl
 set ::clock_tree_built 1
 load_stage cts_func scan_shift
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_dont_use $place_dont_use
 estimate_parasitics -placement
 

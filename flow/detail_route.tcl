@@ -3,7 +3,7 @@ source flow/common.tcl
 # The port budgets count from the mean clock arrival only once the tree is built.
 set ::clock_tree_built 1
 load_stage groute
-source $platform/setRC.tcl
+source flow/wire_rc.tcl
 set_propagated_clock [all_clocks]
 
 # Detailed routing over an overflow does not converge, so the last total of the global route's report must be 0.
