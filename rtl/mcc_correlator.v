@@ -40,10 +40,12 @@ module mcc_correlator #(
     reg             aligned_valid;
     reg             selected_valid;
     reg             product_valid;
+    reg             term_valid;
     reg             operand_parity;
     reg             aligned_parity;
     reg             selected_parity;
     reg             product_parity;
+    reg             term_parity;
 
     reg [4*W-1:0]   operand_desc;
     reg [4*W-1:0]   aligned_desc;
@@ -53,10 +55,12 @@ module mcc_correlator #(
     reg [2:0]       aligned_slot;
     reg [2:0]       selected_slot;
     reg [2:0]       product_slot;
+    reg [2:0]       term_slot;
     reg [7:0]       operand_pair;
     reg [7:0]       aligned_pair;
     reg [7:0]       selected_pair;
     reg [7:0]       product_pair;
+    reg [7:0]       term_pair;
     reg [95:0]      selected_sum;
 
     reg [PRODUCT_WIDTH-1:0] product_ii0;
@@ -68,6 +72,11 @@ module mcc_correlator #(
     reg [PRODUCT_WIDTH-1:0] product_qi1;
     reg [PRODUCT_WIDTH-1:0] product_iq1;
     reg [95:0]              previous_sum;
+    reg [95:0]              term_previous;
+    reg [20:0]              term_real0;
+    reg [20:0]              term_imag0;
+    reg [20:0]              term_real1;
+    reg [20:0]              term_imag1;
 
     wire            datapath_clk;
 
@@ -105,6 +114,7 @@ module mcc_correlator #(
             aligned_valid <= 1'b0;
             selected_valid <= 1'b0;
             product_valid <= 1'b0;
+            term_valid <= 1'b0;
             corr_wr <= 2'b00;
             sum0_valid <= 1'b0;
         end else begin
@@ -112,16 +122,17 @@ module mcc_correlator #(
             aligned_valid <= operand_valid;
             selected_valid <= aligned_valid;
             product_valid <= selected_valid;
-            corr_wr[0] <= product_valid & ~product_parity;
-            corr_wr[1] <= product_valid & product_parity;
-            sum0_valid <= product_valid & (product_slot == 3'd7) & (product_pair == 8'd0);
+            term_valid <= product_valid;
+            corr_wr[0] <= term_valid & ~term_parity;
+            corr_wr[1] <= term_valid & term_parity;
+            sum0_valid <= term_valid & (term_slot == 3'd7) & (term_pair == 8'd0);
         end
     end
 
     // DATAPATH CLOCK GATE
     mcc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (desc_beat | operand_valid | aligned_valid | selected_valid | product_valid),
+        .enable      (desc_beat | operand_valid | aligned_valid | selected_valid | product_valid | term_valid),
         .test_enable (scan_en),
         .gated_clk   (datapath_clk)
     );
@@ -185,8 +196,10 @@ module mcc_correlator #(
         previous_sum <= selected_sum;
     end
 
-    // ROUND AND ACCUMULATE
+    // ROUND
     // Half an LSB is added before the low bits are dropped, so weak echoes carry no bias towards minus.
+    // The rounded terms get a register stage of their own, ahead of the accumulation, because both adds in
+    // one cycle missed the period by 4 ns once routed.
     assign real0_term = {product_ii0[PRODUCT_WIDTH-1], product_ii0} + {product_qq0[PRODUCT_WIDTH-1], product_qq0} + HALF;
     assign imag0_term = {product_qi0[PRODUCT_WIDTH-1], product_qi0} - {product_iq0[PRODUCT_WIDTH-1], product_iq0} + HALF;
     assign real1_term = {product_ii1[PRODUCT_WIDTH-1], product_ii1} + {product_qq1[PRODUCT_WIDTH-1], product_qq1} + HALF;
@@ -197,12 +210,24 @@ module mcc_correlator #(
     assign imag1_round = imag1_term[TERM_WIDTH-1:DROP];
 
     always @(posedge datapath_clk) begin
-        sum0_parity <= product_parity;
-        corr_wr_addr <= product_pair;
-        corr_wr_data[23:0] <= previous_sum[23:0] + {{3{real0_round[20]}}, real0_round};
-        corr_wr_data[47:24] <= previous_sum[47:24] + {{3{imag0_round[20]}}, imag0_round};
-        corr_wr_data[71:48] <= previous_sum[71:48] + {{3{real1_round[20]}}, real1_round};
-        corr_wr_data[95:72] <= previous_sum[95:72] + {{3{imag1_round[20]}}, imag1_round};
+        term_parity <= product_parity;
+        term_slot <= product_slot;
+        term_pair <= product_pair;
+        term_previous <= previous_sum;
+        term_real0 <= real0_round;
+        term_imag0 <= imag0_round;
+        term_real1 <= real1_round;
+        term_imag1 <= imag1_round;
+    end
+
+    // ACCUMULATE
+    always @(posedge datapath_clk) begin
+        sum0_parity <= term_parity;
+        corr_wr_addr <= term_pair;
+        corr_wr_data[23:0] <= term_previous[23:0] + {{3{term_real0[20]}}, term_real0};
+        corr_wr_data[47:24] <= term_previous[47:24] + {{3{term_imag0[20]}}, term_imag0};
+        corr_wr_data[71:48] <= term_previous[71:48] + {{3{term_real1[20]}}, term_real1};
+        corr_wr_data[95:72] <= term_previous[95:72] + {{3{term_imag1[20]}}, term_imag1};
     end
 
     // PAIR 0 BYPASS
