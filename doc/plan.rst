@@ -23,13 +23,13 @@ Data moves west to east. A zone gets a parity when its first beat is taken, and 
    * - ``mcc_config``
      - The sixteen slot offsets and the status counters. The offsets are copied into a table for the zone's parity when its last beat is taken. Replies wait in a queue of four for the east stream.
    * - ``mcc_correlator``
-     - For each descending beat, reads the same-tilt ascending word, forms ``D * conj(A)`` for both pixels from the top ``CORR_WIDTH`` bits of I and Q, rounds each product to the 24-bit sum format and adds it into the pixel pair's sums by read-modify-write.
+     - For each descending beat, reads the same-tilt ascending word, forms ``D * conj(A)`` for both pixels from the top ``CORR_WIDTH`` bits of I and Q, rounds each product to the 24-bit sum format and adds it into the pixel pair's sums by read-modify-write. The products, the rounded terms and the new sums each take a register stage.
    * - ``mcc_phase``
      - CORDIC vectoring of each pixel's sum, then division by the mean pair lag of eight slots, which gives the phase per slot ``phi``.
    * - ``mcc_drain``
      - For each pixel pair, reads the eight ascending and then the eight descending words of the drained zone, and computes each word's rotation angle ``phi * offset / 2`` from that zone's offset table.
    * - ``mcc_rotator``
-     - Two, one per pixel of the pair. CORDIC rotation of a sample by minus its angle, with unit gain.
+     - Two, one per pixel of the pair. CORDIC rotation of a sample by minus its angle, with unit gain, in nine stages: seven of two micro-rotations each and two for the gain correction.
    * - ``mcc_accumulator``
      - Sums the sixteen rotated samples of each pixel, divides by 16 with rounding and saturates to 16 bits.
    * - ``mcc_output``

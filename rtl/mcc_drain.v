@@ -34,7 +34,7 @@ module mcc_drain (
     output wire         sample_valid
 );
 
-    localparam ROTATOR_STAGES = 8;      // pipeline depth of mcc_rotator
+    localparam ROTATOR_STAGES = 9;      // pipeline depth of mcc_rotator
 
     // READ ISSUE
     reg        issuing;

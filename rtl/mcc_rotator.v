@@ -11,6 +11,8 @@ module mcc_rotator (
     localparam STAGES = 7;              // micro-rotation stages, two steps each
 
     localparam signed [16:0] GAIN = 17'sd39797;
+    localparam signed [16:0] GAIN_HIGH = GAIN >>> 9;
+    localparam signed [16:0] GAIN_LOW = GAIN - (GAIN_HIGH <<< 9);
     localparam signed [36:0] HALF = 37'sd131072;
 
     reg [STAGES:1][20:0]   x_stage;
@@ -24,6 +26,10 @@ module mcc_rotator (
     wire signed [17:0] start_r;
     wire signed [20:0] last_x;
     wire signed [20:0] last_y;
+    reg  signed [28:0] high_i;
+    reg  signed [28:0] high_q;
+    reg  signed [30:0] low_i;
+    reg  signed [30:0] low_q;
     wire signed [36:0] product_i;
     wire signed [36:0] product_q;
 
@@ -113,10 +119,20 @@ module mcc_rotator (
     endgenerate
 
     // GAIN CORRECTION
+    // The gain is applied in two cycles, as partial products by its upper and lower bits, because one
+    // multiplication missed the period by 1.4 ns at global route. The sum is exactly the full product.
     assign last_x = x_stage[STAGES];
     assign last_y = y_stage[STAGES];
-    assign product_i = last_x * GAIN + HALF;
-    assign product_q = last_y * GAIN + HALF;
+
+    always @(posedge clk) begin
+        high_i <= last_x * GAIN_HIGH;
+        high_q <= last_y * GAIN_HIGH;
+        low_i <= last_x * GAIN_LOW;
+        low_q <= last_y * GAIN_LOW;
+    end
+
+    assign product_i = (high_i <<< 9) + low_i + HALF;
+    assign product_q = (high_q <<< 9) + low_q + HALF;
 
     always @(posedge clk) begin
         rotated_i <= product_i[35:18];
