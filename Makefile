@@ -74,7 +74,7 @@ $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
 	$(call check_modes,global_place)
 
 $(BUILD)/place.stamp: $(BUILD)/global_place.odb FORCE
-	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/place.tcl flow/check_mode.tcl)
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/place.tcl flow/fanout.tcl flow/check_mode.tcl)
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
 	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
@@ -97,7 +97,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 
 # ROUTING
 $(BUILD)/groute.stamp: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/global_route.tcl)
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/global_route.tcl flow/fanout.tcl)
 
 $(BUILD)/groute.odb: $(BUILD)/groute.stamp
 	$(OPENROAD) -log $(BUILD)/logs/groute.log flow/global_route.tcl

@@ -185,6 +185,16 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list {sg13g2_buf_2 sg13g2_buf_4 s
     -root_buf sg13g2_buf_8 -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
     -no_insertion_delay
 
+# The builder lets a leaf tree's root drive 16 buffers, and the Liberty's fanout limit of 8 holds for clock
+# nets too, so those roots get a level of splits. Balancing below measures the taps with them in place.
+set tree_nets_built {}
+foreach net [$block getNets] {
+    if {[string match clknet_* [$net getName]]} {
+        lappend tree_nets_built $net
+    }
+}
+puts "leaf trees: [split_fanout $tree_nets_built 8 sg13g2_buf_8] fanout splits"
+
 detailed_placement -max_displacement {2000 400}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -272,7 +282,7 @@ report_clock_skew -setup -digits 3 > $reports/cts.skew_built.rpt
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 0.05 -max_passes 200
 repair_timing -hold -hold_margin 0.05
 detailed_placement

@@ -19,14 +19,15 @@ tee -file $reports/groute.log "global_route -allow_congestion -congestion_iterat
 # Global-route parasitics replace the placement estimate here. New and resized cells are legalized and
 # their nets routed again incrementally.
 estimate_parasitics -global_routing
-repair_design
+repair_design -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -max_passes 100
-repair_timing -hold -hold_margin 0.05
+source flow/fanout.tcl
+puts "fanout: [split_fanout_nets 8 sg13g2_buf_4] splits"
 global_route -start_incremental
 detailed_placement
 tee -append -file $reports/groute.log {global_route -end_incremental -allow_congestion -verbose}
@@ -34,6 +35,20 @@ tee -append -file $reports/groute.log {global_route -end_incremental -allow_cong
 # ANTENNAS
 # Diodes are placed on long nets now, since each later round of repair costs another detailed route.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+
+# Diodes are loads too, so nets that they took past the fanout limit are split again.
+global_route -start_incremental
+puts "fanout after antennas: [split_fanout_nets 8 sg13g2_buf_4] splits"
+detailed_placement
+tee -append -file $reports/groute.log {global_route -end_incremental -allow_congestion -verbose}
+
+# HOLD
+# Hold is repaired last, once the splits and their legalization have moved cells.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+tee -append -file $reports/groute.log {global_route -end_incremental -allow_congestion -verbose}
 check_placement -verbose -report_file_name $reports/groute.check_placement.rpt
 global_connect
 
