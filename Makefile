@@ -29,7 +29,7 @@ define check_modes
 	done
 endef
 
-.PHONY: synth floorplan pdn global_place place scan cts groute route eco final feed_points signoff clean-flow FORCE
+.PHONY: synth floorplan pdn global_place place scan cts groute route eco final views feed_points signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -125,6 +125,20 @@ $(BUILD)/final.gds: $(BUILD)/final.stamp
 	$(KLAYOUT) -zz -r flow/stream.py -rd def_file=$(BUILD)/final.def -rd gds_file=$(BUILD)/final.part.gds \
 		-rd top=$(TOP) > $(BUILD)/logs/stream.log 2>&1 || { tail -20 $(BUILD)/logs/stream.log; exit 1; }
 	mv $(BUILD)/final.part.gds $@
+
+# HAND-OFF VIEWS
+# Abstract, a timing model for each mode and corner, the constraints of each mode, and the final netlist,
+# parasitics and GDS under the design's name.
+VIEW_CORNERS := slow fast
+
+views: $(BUILD)/final.gds
+	@mkdir -p $(BUILD)/views
+	for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+	    MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/views.$$mode.$$corner.log flow/views.tcl || exit 1; \
+	done; done
+	cp $(BUILD)/final.gds $(BUILD)/views/$(TOP).gds
+	cp $(BUILD)/final.v $(BUILD)/views/$(TOP).v
+	cp $(BUILD)/final.spef $(BUILD)/views/$(TOP).spef
 
 # SIGN-OFF
 # The grid's feed points for the drop analysis are written into the sign-off configuration.
