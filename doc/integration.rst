@@ -1,7 +1,9 @@
 Integration notes
 =================
 
-Bistre-MCC is delivered as a hard block, ``bistre_mcc``, with its GDS, a LEF abstract, Liberty timing models for the slow, typical and fast corners, the final netlist, SPEF and the SDC of each mode. Revision A and revision B share the netlist and the pin order, and revision B is shorter by the north strip. Both are built by ``make`` from this repository.
+Bistre-MCC is delivered as a hard block, ``bistre_mcc``, with its GDS, a LEF abstract, Liberty timing models for each mode at the slow and fast corners, the final netlist, SPEF and the SDC of each mode. ``make views`` writes them into ``build/flow/views``. Revision B is to keep the netlist and the pin order on an outline shorter by the north strip, and is not built yet.
+
+The timing models are written one corner per session from the block's own extraction with the kit's rules, which hold one process corner, so their wire delays at the slow corner are about 12% lighter than sign-off's. They also count the SDC's ``sg13g2_buf_4`` driver on ``clk`` into every arc. The SPEF is that same extraction.
 
 Placement in the chip
 ---------------------

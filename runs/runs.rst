@@ -18,6 +18,12 @@ groute_chan       30d89ec  global route  -0.208     -0.50      not judged     0 
 route_chan        d2ee416  detail route  -3.285     -66.0      +0.041 (fast)  0         0 (router)  637,678 / 45,842
 eco_first         d2ee416  timing ECO    -4.678     -175.3     +0.023 (fast)  0         0 (router)  not kept
 signoff_route     d2ee416  sign-off      -4.187     -189.7     +0.010 (fast)  0         0           637,678 / 45,842
+groute_rc         161eeb2  global route  -6.006     -82.2      +0.041 (fast)  0         not run     647,068 / 46,318
+place_region      161eeb2  global place  not run    not run    not run        not run   not run     not kept
+groute_corr       da76be6  global route  -1.433     -10.1      +0.031 (fast)  0         not run     647,538 / 45,859
+groute_rot        140f63b  global route  -2.272     -13.4      -0.047 (fast)  0         not run     665,778 / 47,056
+groute_final      aae40ba  global route  -3.104     -51.3      +0.039 (fast)  0         not run     704,615 / 48,844
+place_weights     aae40ba  global route  not run    not run    not run        795       not run     not kept
 ================  =======  ============  =========  =========  =============  ========  ==========  ==========================
 
-The clock tree runs time func with propagated clocks and placement parasitics, and the global route run with global-route parasitics. The detailed route and ECO rows are the flow's own timing with the platform's nominal extraction, and the sign-off row is the command's, with its slow-corner wires. ``route_chan`` was routed before its global and detailed route read the port budgets with the tree built (``runs/route.rst``). The ``cts_trunk`` run used the earlier floorplan of ``place_repair``. The runs between ``place_repair`` and ``place_chan`` are in the record "Routing capacity of the channels".
+The clock tree runs time func with propagated clocks and placement parasitics, and the global route run with global-route parasitics. From ``groute_rc`` on, the estimates use wire capacitance fitted to sign-off's extraction, and the runs from ``groute_rc`` to ``place_weights`` are in the record "Wire capacitance and the two new register stages". The detailed route and ECO rows are the flow's own timing with the platform's nominal extraction, and the sign-off row is the command's, with its slow-corner wires. ``route_chan`` was routed before its global and detailed route read the port budgets with the tree built (``runs/route.rst``). The ``cts_trunk`` run used the earlier floorplan of ``place_repair``. The runs between ``place_repair`` and ``place_chan`` are in the record "Routing capacity of the channels".

@@ -4,19 +4,19 @@ Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound 
 
 ![Routed layout of revision A](runs/layout_route.png)
 
-**Status: not signed off.** Revision A is routed to a GDS that passes DRC, LVS, the router's rules and the antenna rules, and the sign-off command has run on it in all three modes at every corner. Setup misses by 4.187 ns at the slow corner in the correlator's accumulation, and slew, capacitance and fanout miss on the routed nets. The command's verdict is SIGNOFF OPEN: 27 checks pass, and slack and electrical stand open in `signoff/pending` with their figures, beside the project's own open items. Revision B is not started.
+**Status: not signed off.** Revision A was routed to a GDS that passes DRC, LVS, the router's rules and the antenna rules, and the sign-off command ran on it in all three modes at every corner, with the verdict SIGNOFF OPEN: setup missed by 4.187 ns at the slow corner in the correlator's accumulation, and slew, capacitance and fanout missed on the routed nets. Since then the flow estimates wires with capacitance fitted to sign-off's extraction, the correlator and the rotators have one more register stage each, and the fanout limit is held on clock and data nets (`runs/wire_rc.rst`). The current commit's global route reads -3.104 ns at the slow corner, now on the correlator's multipliers, and it has not yet been routed and signed off as a whole. Revision B is not started.
 
 ## Targets and results
 
-Layout and sign-off figures come from the run `signoff_route`: `signoff run signoff/bistre_mcc.toml` on the routed database of the run `route_chan` (`runs/route.rst`, `runs/signoff.csv`). That database was built from commit 30d89ec with the routing-stage corrections that commit d2ee416 records, except its last one: its global and detailed route read the port budgets before the tree was marked as built. Clock figures are sign-off's unless marked as the project's own `check_clock`.
+Layout and sign-off figures come from the run `signoff_route`: `signoff run signoff/bistre_mcc.toml` on the routed database of the run `route_chan` (`runs/route.rst`, `runs/signoff.csv`). That database was built from commit 30d89ec, before the two RTL changes and the flow changes since, with the routing-stage corrections that commit d2ee416 records, except its last one: its global and detailed route read the port budgets before the tree was marked as built. Clock figures are sign-off's unless marked as the project's own `check_clock`. The bench figures (throughput, latency, coverage, mutants) come from `signoff run --only lock,design,bench,coverage,mutants` on commit 140f63b, the current RTL.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup in `func` and `bist` | 11.36 ns, slow corner, 5% OCV, 0.34 ns uncertainty | -4.187 ns worst slack, 153 endpoints, -189.7 ns in all | missed |
+| Core clock, setup in `func` and `bist` | 11.36 ns, slow corner, 5% OCV, 0.34 ns uncertainty | -4.187 ns worst slack, 153 endpoints, -189.7 ns in all; -3.104 ns at global route of commit aae40ba (`groute_final`) | missed |
 | Scan shift clock | 40 ns | +11.806 ns worst slack (slow) | met |
 | Hold | 50 ps uncertainty, every corner | +0.010 ns (func, fast), +0.060 ns (scan_shift, fast) | met |
 | Zone throughput | 4,096 cycles per zone | 4,096 (`bench_zone_cycles`, workload run) | met |
-| Zone latency | at most 53 cycles | 32 (`bench_zone_latency`) | met |
+| Zone latency | at most 53 cycles | 33 (`bench_zone_latency`) | met |
 | Insertion delay | at most 3.0 ns at every sink, SRAM clock pins included | 2.284 ns mean arrival (slow); own check 2.530 ns largest | met |
 | Skew | within 0.6 ns | 0.305 ns (sign-off); own check 0.613 ns (slow) | open in the own check |
 | Outline and utilization | about 1.6 to 1 at 50% | 2,470.56 by 1,546.02 um die, 1.598 to 1, 52.8% of the core without macros | met |
@@ -36,7 +36,7 @@ The project's own scripts ran on the same final database and netlist (`make own_
 
 ## RTL freeze
 
-The RTL is frozen at commit 0605380, the last commit that changed `rtl/`, and the first full pass to GDS was built from it. From here on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Revision B keeps this netlist.
+The RTL was frozen at commit 0605380, and the first full pass to GDS was built from it. Since then it has changed twice, each time for a setup miss that the routed pass and global route with fitted wires reported (`runs/wire_rc.rst`): commit da76be6 gives the correlator's rounded terms a register stage ahead of the accumulation, and commit 140f63b splits the rotators' gain correction over two stages, which adds one cycle of zone latency. The RTL is now frozen at 140f63b. An RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Revision B keeps this netlist.
 
 ## Layout of the repository
 
@@ -63,9 +63,10 @@ make synth floorplan pdn global_place place scan cts groute route final   # flow
 make signoff                                   # everything to GDS, then the sign-off command and own_checks_final
 make check_floorplan check_four_state check_scan_shift check_clock   # own checks on the intermediate stages
 make own_checks_final                          # own checks on build/flow/final.odb and final.v
+make views                                     # hand-off views into build/flow/views
 make feed_points                               # rewrites signoff/feed_points.toml from the power grid
 signoff run signoff/bistre_mcc.toml --only lock,design,bench,coverage,mutants
 bash .ci/run                                   # the landing checks
 ```
 
-`build/` is the only output folder. A stage runs again only when the content of its inputs changes. `make signoff` takes about two hours on 8 threads and runs outside CI. It has not yet run as one command from a clean checkout: the figures above come from its stages and the sign-off command, run one after another on one build. The GDS is streamed by KLayout from the final DEF with the kit's cell and SRAM layouts (`flow/stream.py`).
+`build/` is the only output folder. A stage runs again only when the content of its inputs changes. `make signoff` takes about two hours on 8 threads and runs outside CI. It has not yet completed as one command from a clean checkout: the figures above come from its stages and the sign-off command, run one after another on one build, and the run of commit aae40ba had not finished its detailed route when this was written. `make views` writes the abstract, a Liberty model per mode and corner, the SDC of each mode, and the netlist, SPEF and GDS (see `doc/integration.rst` for what the models rest on). The flow's wire estimates use the capacitance fitted in `flow/wire_rc.tcl`. The GDS is streamed by KLayout from the final DEF with the kit's cell and SRAM layouts (`flow/stream.py`).
