@@ -282,7 +282,7 @@ report_clock_skew -setup -digits 3 > $reports/cts.skew_built.rpt
 set ::clock_tree_built 1
 read_constraints func
 estimate_parasitics -placement
-repair_design -max_wire_length $max_wire_length
+repair_design
 repair_timing -setup -setup_margin 0.05 -max_passes 200
 repair_timing -hold -hold_margin 0.05
 detailed_placement

@@ -19,7 +19,7 @@ tee -file $reports/groute.log "global_route -allow_congestion -congestion_iterat
 # Global-route parasitics replace the placement estimate here. New and resized cells are legalized and
 # their nets routed again incrementally.
 estimate_parasitics -global_routing
-repair_design -max_wire_length $max_wire_length
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -5,7 +5,7 @@ set_dont_use $place_dont_use
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design -max_wire_length $max_wire_length
+repair_design
 source flow/fanout.tcl
 puts "fanout: [split_fanout_nets 8 sg13g2_buf_4] splits"
 global_connect

@@ -129,9 +129,6 @@ set place_dont_use {
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 }
 set port_buffer sg13g2_buf_4
-# A 1.8 mm net inside a correlator multiplier took 1.4 ns of wire delay, so long nets are buffered at this
-# length (um).
-set max_wire_length 500
 
 # Global-route capacity kept back per layer. About 340 nets join ch1 to the central channel through V1, whose
 # 231 tracks a layer gave only 277 on Metal2 and Metal4 with 0.65 kept back on Metal2, so Metal2 keeps back

@@ -60,6 +60,8 @@ Long nets and placement weights
 
 With both stages split (run ``groute_rot``) global route read -2.272 ns, now on the correlator's multipliers between the select and product registers. Their cells were spread over 1 to 2 mm, with nets of up to 0.36 pF, and one net of 1.8 mm took 1.4 ns of wire delay. Repair now buffers nets longer than 500 um, and hold is repaired after the last fanout split. That run (``groute_final``, commit aae40ba) read -1.659 ns after repair and -3.104 ns once the changed nets were routed again, on the same multiplier paths, with 0.46 ns of negative skew between their registers.
 
+The same flow without the long-net buffering (run ``groute_nowire``) read -2.310 ns, TNS -15.9 ns, with 39,000 um2 and 1,818 cells less, so the buffering was taken out again. Hold repair stays after the last split.
+
 Giving the critical nets up to five times the weight in global placement, at five points of the run, brought setup after the tree to -0.032 ns, but the first global route then overflowed by 795 (run ``place_weights``), so it was dropped.
 
 Results
@@ -74,8 +76,9 @@ groute_corr    da76be6  global route  -1.433     -10.1      +0.031 (fast)  0    
 groute_rot     140f63b  global route  -2.272     -13.4      -0.047 (fast)  0         665,778 / 47,056
 groute_final   aae40ba  global route  -3.104     -51.3      +0.039 (fast)  0         704,615 / 48,844
 place_weights  aae40ba  global route  not run    not run    not run        795       not kept
+groute_nowire  aae40ba  global route  -2.310     -15.9      +0.026 (fast)  0         665,604 / 47,026
 =============  =======  ============  =========  =========  =============  ========  ========================
 
-``groute_corr`` and ``groute_rot`` also had the clock tree's fanout splits of commit aae40ba, and ``groute_rot`` its data-net splits, without the long-net buffering. ``place_weights`` is ``groute_final`` with the stronger placement weights.
+``groute_corr`` and ``groute_rot`` also had the clock tree's fanout splits of commit aae40ba, and ``groute_rot`` its data-net splits, without the long-net buffering. ``place_weights`` is ``groute_final`` with the stronger placement weights, and ``groute_nowire`` is ``groute_final`` without the long-net buffering.
 
 Not checked here: the fitted capacitance was measured on the old placement only, and the resistance was not fitted.

@@ -4,7 +4,7 @@ Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound 
 
 ![Routed layout of revision A](runs/layout_route.png)
 
-**Status: not signed off.** Revision A was routed to a GDS that passes DRC, LVS, the router's rules and the antenna rules, and the sign-off command ran on it in all three modes at every corner, with the verdict SIGNOFF OPEN: setup missed by 4.187 ns at the slow corner in the correlator's accumulation, and slew, capacitance and fanout missed on the routed nets. Since then the flow estimates wires with capacitance fitted to sign-off's extraction, the correlator and the rotators have one more register stage each, and the fanout limit is held on clock and data nets (`runs/wire_rc.rst`). The current commit's global route reads -3.104 ns at the slow corner, now on the correlator's multipliers, and it has not yet been routed and signed off as a whole. Revision B is not started.
+**Status: not signed off.** Revision A was routed to a GDS that passes DRC, LVS, the router's rules and the antenna rules, and the sign-off command ran on it in all three modes at every corner, with the verdict SIGNOFF OPEN: setup missed by 4.187 ns at the slow corner in the correlator's accumulation, and slew, capacitance and fanout missed on the routed nets. Since then the flow estimates wires with capacitance fitted to sign-off's extraction, the correlator and the rotators have one more register stage each, and the fanout limit is held on clock and data nets (`runs/wire_rc.rst`). The current flow's global route reads -2.310 ns at the slow corner (`groute_nowire`), now on the correlator's multipliers, and it has not yet been routed and signed off as a whole. Revision B is not started.
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ Layout and sign-off figures come from the run `signoff_route`: `signoff run sign
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup in `func` and `bist` | 11.36 ns, slow corner, 5% OCV, 0.34 ns uncertainty | -4.187 ns worst slack, 153 endpoints, -189.7 ns in all; -3.104 ns at global route of commit aae40ba (`groute_final`) | missed |
+| Core clock, setup in `func` and `bist` | 11.36 ns, slow corner, 5% OCV, 0.34 ns uncertainty | -4.187 ns worst slack, 153 endpoints, -189.7 ns in all; -2.310 ns at global route of the current flow (`groute_nowire`) | missed |
 | Scan shift clock | 40 ns | +11.806 ns worst slack (slow) | met |
 | Hold | 50 ps uncertainty, every corner | +0.010 ns (func, fast), +0.060 ns (scan_shift, fast) | met |
 | Zone throughput | 4,096 cycles per zone | 4,096 (`bench_zone_cycles`, workload run) | met |
@@ -69,4 +69,4 @@ signoff run signoff/bistre_mcc.toml --only lock,design,bench,coverage,mutants
 bash .ci/run                                   # the landing checks
 ```
 
-`build/` is the only output folder. A stage runs again only when the content of its inputs changes. `make signoff` takes about two hours on 8 threads and runs outside CI. It has not yet completed as one command from a clean checkout: the figures above come from its stages and the sign-off command, run one after another on one build, and the run of commit aae40ba had not finished its detailed route when this was written. `make views` writes the abstract, a Liberty model per mode and corner, the SDC of each mode, and the netlist, SPEF and GDS (see `doc/integration.rst` for what the models rest on). The flow's wire estimates use the capacitance fitted in `flow/wire_rc.tcl`. The GDS is streamed by KLayout from the final DEF with the kit's cell and SRAM layouts (`flow/stream.py`).
+`build/` is the only output folder. A stage runs again only when the content of its inputs changes. `make signoff` takes about two hours on 8 threads and runs outside CI. It has not yet completed as one command from a clean checkout: the figures above come from its stages and the sign-off command, run one after another on one build, and the run of commit aae40ba, which still buffered long nets, had not finished its detailed route when this was written. `make views` writes the abstract, a Liberty model per mode and corner, the SDC of each mode, and the netlist, SPEF and GDS (see `doc/integration.rst` for what the models rest on). The flow's wire estimates use the capacitance fitted in `flow/wire_rc.tcl`. The GDS is streamed by KLayout from the final DEF with the kit's cell and SRAM layouts (`flow/stream.py`).
