@@ -25,6 +25,8 @@ groute_rot        140f63b  global route  -2.272     -13.4      -0.047 (fast)  0 
 groute_final      aae40ba  global route  -3.104     -51.3      +0.039 (fast)  0         not run     704,615 / 48,844
 place_weights     aae40ba  global route  not run    not run    not run        795       not run     not kept
 groute_nowire     aae40ba  global route  -2.310     -15.9      +0.026 (fast)  0         not run     665,604 / 47,026
+route_second      aae40ba  detail route  -2.208     -28.4      +0.036 (fast)  0         0 (router)  see sign-off row
+signoff_second    aae40ba  sign-off      -3.062     -67.7      +0.038 (fast)  0         0           705,121 / 48,937
 ================  =======  ============  =========  =========  =============  ========  ==========  ==========================
 
-The clock tree runs time func with propagated clocks and placement parasitics, and the global route run with global-route parasitics. From ``groute_rc`` on, the estimates use wire capacitance fitted to sign-off's extraction, and the runs from ``groute_rc`` to ``groute_nowire`` are in the record "Wire capacitance and the two new register stages". The detailed route and ECO rows are the flow's own timing with the platform's nominal extraction, and the sign-off row is the command's, with its slow-corner wires. ``route_chan`` was routed before its global and detailed route read the port budgets with the tree built (``runs/route.rst``). The ``cts_trunk`` run used the earlier floorplan of ``place_repair``. The runs between ``place_repair`` and ``place_chan`` are in the record "Routing capacity of the channels".
+The clock tree runs time func with propagated clocks and placement parasitics, and the global route run with global-route parasitics. From ``groute_rc`` on, the estimates use wire capacitance fitted to sign-off's extraction, and the runs from ``groute_rc`` to ``groute_nowire`` are in the record "Wire capacitance and the two new register stages". ``route_second`` and ``signoff_second`` ran as one ``make signoff`` from a clean checkout (record "Second routed pass, from a clean checkout"); ``groute_final`` is its global route. The detailed route and ECO rows are the flow's own timing with the platform's nominal extraction, and the sign-off row is the command's, with its slow-corner wires. ``route_chan`` was routed before its global and detailed route read the port budgets with the tree built (``runs/route.rst``). The ``cts_trunk`` run used the earlier floorplan of ``place_repair``. The runs between ``place_repair`` and ``place_chan`` are in the record "Routing capacity of the channels".

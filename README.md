@@ -2,37 +2,39 @@
 
 Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound receive ASIC. It takes the sixteen low-resolution IQ images of each diverging-wave firing triangle from the beamformer, estimates the Doppler phase of every pixel from the pairs of images that share a tilt, turns each image back to the triangle's center and sums the sixteen into one pixel for the frame packer. It is one flat block, `bistre_mcc`, on one 88 MHz clock in IHP SG13G2, with ten SRAM macros.
 
-![Routed layout of revision A](runs/layout_route.png)
+![Routed layout of revision A](runs/layout_second.png)
 
-**Status: not signed off.** Revision A was routed to a GDS that passes DRC, LVS, the router's rules and the antenna rules, and the sign-off command ran on it in all three modes at every corner, with the verdict SIGNOFF OPEN: setup missed by 4.187 ns at the slow corner in the correlator's accumulation, and slew, capacitance and fanout missed on the routed nets. Since then the flow estimates wires with capacitance fitted to sign-off's extraction, the correlator and the rotators have one more register stage each, and the fanout limit is held on clock and data nets (`runs/wire_rc.rst`). The current flow's global route reads -2.310 ns at the slow corner (`groute_nowire`), now on the correlator's multipliers, and it has not yet been routed and signed off as a whole. Revision B is not started.
+**Status: not signed off.** Revision A is routed to a GDS that passes DRC, LVS, the router's rules, the antenna rules and the static drop, built by one `make signoff` from a clean checkout of commit aae40ba. The sign-off command's verdict on it is SIGNOFF FAIL: setup misses by 3.062 ns at the slow corner on the correlator's multipliers, six pins miss the slew limit and one the capacitance limit, clock slew reads 152.85 ps against 150 ps, the final netlist fails the bench's BIST tests in gate-level simulation, and `runs/signoff.csv` still holds the first pass's figures. Each stands in `signoff/pending` with its figure. The commit after it takes the long-net buffering out again, and its global route reads -2.310 ns. Revision B is not started.
 
 ## Targets and results
 
-Layout and sign-off figures come from the run `signoff_route`: `signoff run signoff/bistre_mcc.toml` on the routed database of the run `route_chan` (`runs/route.rst`, `runs/signoff.csv`). That database was built from commit 30d89ec, before the two RTL changes and the flow changes since, with the routing-stage corrections that commit d2ee416 records, except its last one: its global and detailed route read the port budgets before the tree was marked as built. Clock figures are sign-off's unless marked as the project's own `check_clock`. The bench figures (throughput, latency, coverage, mutants) come from `signoff run --only lock,design,bench,coverage,mutants` on commit 140f63b, the current RTL.
+Layout and sign-off figures come from the run `signoff_second`: `make signoff THREADS=8` from a clean checkout of commit aae40ba (`runs/route_second.rst`). Clock figures are sign-off's unless marked as the project's own `check_clock`. The bench figures come from the same run, on the current RTL.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock, setup in `func` and `bist` | 11.36 ns, slow corner, 5% OCV, 0.34 ns uncertainty | -4.187 ns worst slack, 153 endpoints, -189.7 ns in all; -2.310 ns at global route of the current flow (`groute_nowire`) | missed |
-| Scan shift clock | 40 ns | +11.806 ns worst slack (slow) | met |
-| Hold | 50 ps uncertainty, every corner | +0.010 ns (func, fast), +0.060 ns (scan_shift, fast) | met |
+| Core clock, setup in `func` and `bist` | 11.36 ns, slow corner, 5% OCV, 0.34 ns uncertainty | -3.062 ns worst slack, 122 endpoints, -67.7 ns in all; -2.310 ns at global route of the current flow (`groute_nowire`) | missed |
+| Scan shift clock | 40 ns | +13.591 ns worst slack (slow) | met |
+| Hold | 50 ps uncertainty, every corner | +0.038 ns (func, fast), +0.046 ns (scan_shift, fast) | met |
 | Zone throughput | 4,096 cycles per zone | 4,096 (`bench_zone_cycles`, workload run) | met |
 | Zone latency | at most 53 cycles | 33 (`bench_zone_latency`) | met |
-| Insertion delay | at most 3.0 ns at every sink, SRAM clock pins included | 2.284 ns mean arrival (slow); own check 2.530 ns largest | met |
-| Skew | within 0.6 ns | 0.305 ns (sign-off); own check 0.613 ns (slow) | open in the own check |
-| Outline and utilization | about 1.6 to 1 at 50% | 2,470.56 by 1,546.02 um die, 1.598 to 1, 52.8% of the core without macros | met |
+| Insertion delay | at most 3.0 ns at every sink, SRAM clock pins included | 2.228 ns mean arrival (slow); own check 2.437 ns largest | met |
+| Skew | within 0.6 ns | 0.313 ns (sign-off); own check 0.521 ns (slow) | met |
+| Clock slew | 150 ps | 152.85 ps on 7 of 4,025 clock pins (typical) | missed |
+| Outline and utilization | about 1.6 to 1 at 50% | 2,470.56 by 1,546.02 um die, 1.598 to 1, 58.3% of the core without macros | utilization missed |
 | Signal and supply layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal above Metal5 (routing check) | met |
-| Routing | no violation | 0 router violations, 2.977 m of wire, 313,694 vias | met |
+| Routing | no violation | 0 router violations, 3.292 m of wire, 357,059 vias | met |
 | DRC, LVS, antennas | none | 0 DRC markers (main rules), LVS clean with the SRAMs as black boxes, no antenna violation | met |
-| Static IR drop | 36 mV per rail | 2.18 mV (0.18%) at 650 feed points per net, 51.4 mW | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 127 slew, 66 capacitance and 12 fanout misses (slow) | missed |
-| Size | about 30,000 cells | 45,842 placed cells at `CORR_WIDTH` 10 (33,357 synthesized) | above plan |
+| Static IR drop | 36 mV per rail | 2.58 mV (0.22%) at 650 feed points per net, 54.8 mW | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 6 slew misses (worst 2.617 ns) and 1 capacitance miss (396 fF) at the slow corner; fanout met | missed |
+| Gate-level simulation | bench passes on both netlists | synthesized netlist passes; final netlist fails `bist` and two `bist_fault` cases | missed |
+| Size | about 30,000 cells | 48,937 placed cells at `CORR_WIDTH` 10 (34,795 synthesized) | above plan |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | met |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 29 of 30, 19 of 20 (default draw) | met |
 | Revision B | same limits on the shorter outline | not started | open |
 
 The design is flat, so flat timing across a hierarchy does not apply. The locked limits give the planned size as 60,000 cells, twice the specification's estimate of 30,000. Sign-off's size check uses the locked figure, and this table compares with the specification's. DRC ran the kit's main rules, without density and without the extra rules. The SRAMs' timing comes from the kit's Liberty views at each corner.
 
-The project's own scripts ran on the same final database and netlist (`make own_checks_final`): the scan shift simulation passes through all eight chains, the four-state simulation finds no unknown control output after reset, the clock check passes insertion and the typical clock-pin slew but reads 0.613 ns of skew at the slow corner, and the floorplan check finds two clock pads in the north strip.
+The project's own scripts ran in the same `make signoff` on the final database and netlist (`make own_checks_final`): the scan shift simulation passes through all eight chains, the four-state simulation finds no unknown control output after reset, the clock check passes insertion and skew but reads 0.153 ns of clock slew at the typical corner, and the floorplan check passes everything but utilization, 58.3% against 47% to 53%.
 
 ## RTL freeze
 
@@ -69,4 +71,4 @@ signoff run signoff/bistre_mcc.toml --only lock,design,bench,coverage,mutants
 bash .ci/run                                   # the landing checks
 ```
 
-`build/` is the only output folder. A stage runs again only when the content of its inputs changes. `make signoff` takes about two hours on 8 threads and runs outside CI. It has not yet completed as one command from a clean checkout: the figures above come from its stages and the sign-off command, run one after another on one build, and the run of commit aae40ba, which still buffered long nets, had not finished its detailed route when this was written. `make views` writes the abstract, a Liberty model per mode and corner, the SDC of each mode, and the netlist, SPEF and GDS (see `doc/integration.rst` for what the models rest on). The flow's wire estimates use the capacitance fitted in `flow/wire_rc.tcl`. The GDS is streamed by KLayout from the final DEF with the kit's cell and SRAM layouts (`flow/stream.py`).
+`build/` is the only output folder. A stage runs again only when the content of its inputs changes. `make signoff` runs outside CI. From a clean checkout of commit aae40ba on 8 threads it took 3 hours 20 minutes, two and a half of them in detailed routing, and it exits with an error while any check fails. `make views` writes the abstract, a Liberty model per mode and corner, the SDC of each mode, and the netlist, SPEF and GDS (see `doc/integration.rst` for what the models rest on). The flow's wire estimates use the capacitance fitted in `flow/wire_rc.tcl`. The GDS is streamed by KLayout from the final DEF with the kit's cell and SRAM layouts (`flow/stream.py`).
