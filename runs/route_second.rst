@@ -35,7 +35,7 @@ Clock slew                         146 ps                       152.85 ps (typic
 
 The worst setup path now runs from the correlator's select register ``asc_i1`` through a multiplier to ``product_qi1``. The single capacitance miss is the read register ``corr_data0[34]``, which drives 396 fF across the correlator. The clock slew miss is on 7 of 4,025 clock pins, at ``u_correlator.product_ii1[6]``, under the correlator's leaf trees after their fanout splits.
 
-The gate-level simulation of the final netlist fails three of its bench tests, ``bist`` and two ``bist_fault`` cases, at every draw: the SRAM model's assertion "enable high at an edge next to a change of A_BIST_EN to 0" fires at ``u_asc0`` after the self-test ends. The same tests pass on the RTL and on the synthesized netlist, and they passed on the first pass's final netlist. The cause has not been found. It stands in ``signoff/pending`` until it is.
+The gate-level simulation of the final netlist fails three of its bench tests, ``bist`` and two ``bist_fault`` cases, at every draw: the SRAM model's assertion "enable high at an edge next to a change of A_BIST_EN to 0" fires at ``u_asc0`` after the self-test ends. The same tests pass on the RTL and on the synthesized netlist, and they passed on the first pass's final netlist. The equivalence check passes on this final netlist with scan off. The failure comes when the block leaves BIST mode, about 651 us into the run, after ``bist_done`` has risen with ``bist_fail`` low. The cause has not been found. It stands in ``signoff/pending`` until it is.
 
 The project's own checks on the final files: the scan shift simulation and the four-state simulation pass, the clock check passes insertion (2.437 ns slow) and skew (0.521 ns slow, 0.303 ns typical) but reads 0.153 ns of clock slew at the typical corner against 0.150 ns, and the floorplan check reads 58.3% utilization against 47% to 53%. No clock buffer stands in the north strip.
 
