@@ -34,16 +34,20 @@ module mcc_correlator #(
     localparam PRODUCT_WIDTH = 2 * W;
     localparam TERM_WIDTH = 2 * W + 1;
     localparam DROP = 2 * W - 20;
+    localparam LOW = W / 2;               // ascending bits in the unsigned partial product
+    localparam HIGH = W - LOW;
     localparam [TERM_WIDTH-1:0] HALF = (2 ** DROP) / 2;
 
     reg             operand_valid;
     reg             aligned_valid;
     reg             selected_valid;
+    reg             partial_valid;
     reg             product_valid;
     reg             term_valid;
     reg             operand_parity;
     reg             aligned_parity;
     reg             selected_parity;
+    reg             partial_parity;
     reg             product_parity;
     reg             term_parity;
 
@@ -54,14 +58,34 @@ module mcc_correlator #(
     reg [2:0]       operand_slot;
     reg [2:0]       aligned_slot;
     reg [2:0]       selected_slot;
+    reg [2:0]       partial_slot;
     reg [2:0]       product_slot;
     reg [2:0]       term_slot;
     reg [7:0]       operand_pair;
     reg [7:0]       aligned_pair;
     reg [7:0]       selected_pair;
+    reg [7:0]       partial_pair;
     reg [7:0]       product_pair;
     reg [7:0]       term_pair;
     reg [95:0]      selected_sum;
+    reg [95:0]      partial_sum;
+
+    reg signed [W+HIGH-1:0] partial_ii0_high;
+    reg signed [W+LOW-1:0]  partial_ii0_low;
+    reg signed [W+HIGH-1:0] partial_qq0_high;
+    reg signed [W+LOW-1:0]  partial_qq0_low;
+    reg signed [W+HIGH-1:0] partial_qi0_high;
+    reg signed [W+LOW-1:0]  partial_qi0_low;
+    reg signed [W+HIGH-1:0] partial_iq0_high;
+    reg signed [W+LOW-1:0]  partial_iq0_low;
+    reg signed [W+HIGH-1:0] partial_ii1_high;
+    reg signed [W+LOW-1:0]  partial_ii1_low;
+    reg signed [W+HIGH-1:0] partial_qq1_high;
+    reg signed [W+LOW-1:0]  partial_qq1_low;
+    reg signed [W+HIGH-1:0] partial_qi1_high;
+    reg signed [W+LOW-1:0]  partial_qi1_low;
+    reg signed [W+HIGH-1:0] partial_iq1_high;
+    reg signed [W+LOW-1:0]  partial_iq1_low;
 
     reg [PRODUCT_WIDTH-1:0] product_ii0;
     reg [PRODUCT_WIDTH-1:0] product_qq0;
@@ -88,6 +112,14 @@ module mcc_correlator #(
     wire signed [W-1:0] asc_q0;
     wire signed [W-1:0] asc_i1;
     wire signed [W-1:0] asc_q1;
+    wire signed [HIGH-1:0] asc_i0_high;
+    wire signed [HIGH-1:0] asc_q0_high;
+    wire signed [HIGH-1:0] asc_i1_high;
+    wire signed [HIGH-1:0] asc_q1_high;
+    wire signed [LOW:0]    asc_i0_low;
+    wire signed [LOW:0]    asc_q0_low;
+    wire signed [LOW:0]    asc_i1_low;
+    wire signed [LOW:0]    asc_q1_low;
 
     wire [TERM_WIDTH-1:0] real0_term;
     wire [TERM_WIDTH-1:0] imag0_term;
@@ -113,6 +145,7 @@ module mcc_correlator #(
             operand_valid <= 1'b0;
             aligned_valid <= 1'b0;
             selected_valid <= 1'b0;
+            partial_valid <= 1'b0;
             product_valid <= 1'b0;
             term_valid <= 1'b0;
             corr_wr <= 2'b00;
@@ -121,7 +154,8 @@ module mcc_correlator #(
             operand_valid <= desc_beat;
             aligned_valid <= operand_valid;
             selected_valid <= aligned_valid;
-            product_valid <= selected_valid;
+            partial_valid <= selected_valid;
+            product_valid <= partial_valid;
             term_valid <= product_valid;
             corr_wr[0] <= term_valid & ~term_parity;
             corr_wr[1] <= term_valid & term_parity;
@@ -132,7 +166,7 @@ module mcc_correlator #(
     // DATAPATH CLOCK GATE
     mcc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (desc_beat | operand_valid | aligned_valid | selected_valid | product_valid | term_valid),
+        .enable      (desc_beat | operand_valid | aligned_valid | selected_valid | partial_valid | product_valid | term_valid),
         .test_enable (scan_en),
         .gated_clk   (datapath_clk)
     );
@@ -171,7 +205,9 @@ module mcc_correlator #(
         end
     end
 
-    // PRODUCT STAGE
+    // PARTIAL PRODUCTS
+    // Each multiplier is split over two stages at half the ascending operand, because its cells spread over the
+    // channels round the correlation macros and one stage missed the period by 3 ns once routed.
     assign desc_i0 = selected_desc[W-1:0];
     assign desc_q0 = selected_desc[2*W-1:W];
     assign desc_i1 = selected_desc[3*W-1:2*W];
@@ -180,20 +216,52 @@ module mcc_correlator #(
     assign asc_q0 = selected_asc[2*W-1:W];
     assign asc_i1 = selected_asc[3*W-1:2*W];
     assign asc_q1 = selected_asc[4*W-1:3*W];
+    assign asc_i0_high = asc_i0[W-1:LOW];
+    assign asc_q0_high = asc_q0[W-1:LOW];
+    assign asc_i1_high = asc_i1[W-1:LOW];
+    assign asc_q1_high = asc_q1[W-1:LOW];
+    assign asc_i0_low = {1'b0, asc_i0[LOW-1:0]};
+    assign asc_q0_low = {1'b0, asc_q0[LOW-1:0]};
+    assign asc_i1_low = {1'b0, asc_i1[LOW-1:0]};
+    assign asc_q1_low = {1'b0, asc_q1[LOW-1:0]};
 
     always @(posedge datapath_clk) begin
-        product_parity <= selected_parity;
-        product_slot <= selected_slot;
-        product_pair <= selected_pair;
-        product_ii0 <= desc_i0 * asc_i0;
-        product_qq0 <= desc_q0 * asc_q0;
-        product_qi0 <= desc_q0 * asc_i0;
-        product_iq0 <= desc_i0 * asc_q0;
-        product_ii1 <= desc_i1 * asc_i1;
-        product_qq1 <= desc_q1 * asc_q1;
-        product_qi1 <= desc_q1 * asc_i1;
-        product_iq1 <= desc_i1 * asc_q1;
-        previous_sum <= selected_sum;
+        partial_parity <= selected_parity;
+        partial_slot <= selected_slot;
+        partial_pair <= selected_pair;
+        partial_ii0_high <= desc_i0 * asc_i0_high;
+        partial_ii0_low <= desc_i0 * asc_i0_low;
+        partial_qq0_high <= desc_q0 * asc_q0_high;
+        partial_qq0_low <= desc_q0 * asc_q0_low;
+        partial_qi0_high <= desc_q0 * asc_i0_high;
+        partial_qi0_low <= desc_q0 * asc_i0_low;
+        partial_iq0_high <= desc_i0 * asc_q0_high;
+        partial_iq0_low <= desc_i0 * asc_q0_low;
+        partial_ii1_high <= desc_i1 * asc_i1_high;
+        partial_ii1_low <= desc_i1 * asc_i1_low;
+        partial_qq1_high <= desc_q1 * asc_q1_high;
+        partial_qq1_low <= desc_q1 * asc_q1_low;
+        partial_qi1_high <= desc_q1 * asc_i1_high;
+        partial_qi1_low <= desc_q1 * asc_i1_low;
+        partial_iq1_high <= desc_i1 * asc_q1_high;
+        partial_iq1_low <= desc_i1 * asc_q1_low;
+        partial_sum <= selected_sum;
+    end
+
+    // PRODUCT STAGE
+    always @(posedge datapath_clk) begin
+        product_parity <= partial_parity;
+        product_slot <= partial_slot;
+        product_pair <= partial_pair;
+        product_ii0 <= (partial_ii0_high <<< LOW) + partial_ii0_low;
+        product_qq0 <= (partial_qq0_high <<< LOW) + partial_qq0_low;
+        product_qi0 <= (partial_qi0_high <<< LOW) + partial_qi0_low;
+        product_iq0 <= (partial_iq0_high <<< LOW) + partial_iq0_low;
+        product_ii1 <= (partial_ii1_high <<< LOW) + partial_ii1_low;
+        product_qq1 <= (partial_qq1_high <<< LOW) + partial_qq1_low;
+        product_qi1 <= (partial_qi1_high <<< LOW) + partial_qi1_low;
+        product_iq1 <= (partial_iq1_high <<< LOW) + partial_iq1_low;
+        previous_sum <= partial_sum;
     end
 
     // ROUND
