@@ -208,7 +208,7 @@ scan shift  40 ns     1              1            chains shift from ``scan_in`` 
 
 The mode is chosen only by ``bist_en`` during reset. Every memory's BIST enable follows the mode register. Around each change of that register, in the edge before and the edge after it, no memory enable is high, since the memories forbid it.
 
-In scan mode the clock gates pass the clock, the reset synchronizer is bypassed so that ``rst_n`` clears the registers directly, and every memory enable is held low. Functional behaviour with ``scan_mode`` high is not specified.
+In scan mode the clock gates pass the clock, the reset synchronizer is bypassed so that ``rst_n`` clears the registers directly, and every memory enable is held low. The mode register holds its value while ``scan_mode`` is high and is on no scan chain, so the memories' BIST enables never change in scan mode, even when it starts one edge after a self-test access. Functional behaviour with ``scan_mode`` high is not specified.
 
 Memory self-test
 ~~~~~~~~~~~~~~~~

@@ -100,6 +100,7 @@ module bistre_mcc #(
     mcc_mode u_mode (
         .clk       (clk),
         .load      (mode_load),
+        .scan_mode (scan_mode),
         .bist_en   (bist_en),
         .bist_mode (bist_mode)
     );
