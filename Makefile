@@ -146,10 +146,13 @@ feed_points: $(BUILD)/pdn.odb
 	$(OPENROAD) -log $(BUILD)/logs/feed_points.log flow/feed_points.tcl
 
 # Everything that changed is rebuilt up to the GDS, then the sign-off command and the own checks run on the
-# final files. Both run even when the other fails, and the target fails if either did.
+# final files. Both run even when the other fails, and the target fails if either did. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/final.gds
 	@status=0; \
-	signoff run signoff/bistre_mcc.toml -j $(THREADS) || status=1; \
+	signoff run signoff/bistre_mcc.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own_checks_final || status=1; \
 	exit $$status
 

@@ -23,7 +23,7 @@ Data moves west to east. A zone gets a parity when its first beat is taken, and 
    * - ``mcc_config``
      - The sixteen slot offsets and the status counters. The offsets are copied into a table for the zone's parity when its last beat is taken. Replies wait in a queue of four for the east stream.
    * - ``mcc_correlator``
-     - For each descending beat, reads the same-tilt ascending word, forms ``D * conj(A)`` for both pixels from the top ``CORR_WIDTH`` bits of I and Q, rounds each product to the 24-bit sum format and adds it into the pixel pair's sums by read-modify-write. The products, the rounded terms and the new sums each take a register stage.
+     - For each descending beat, reads the same-tilt ascending word, forms ``D * conj(A)`` for both pixels from the top ``CORR_WIDTH`` bits of I and Q, rounds each product to the 24-bit sum format and adds it into the pixel pair's sums by read-modify-write. Each multiplier takes two register stages (partial products of the ascending operand's upper and lower halves, then their sum), and the rounded terms and the new sums one each.
    * - ``mcc_phase``
      - CORDIC vectoring of each pixel's sum, then division by the mean pair lag of eight slots, which gives the phase per slot ``phi``.
    * - ``mcc_drain``
@@ -119,15 +119,15 @@ The plan started from 0.57 mm2 of cells: about 4,500 scan flops at 64 um2, 24,20
 
 ``CORR_WIDTH`` sets the correlator's eight multipliers and nothing that changes the throughput. Synthesis gave 33,251 cells at width 10, 35,558 at 12 and 39,081 at 16, all above the planned 30,000, so we build at width 10, the nearest. The rotators (about 8,500 cells each) and the phase estimator (about 4,500) are larger than the plan assumed. The run record "Synthesis cell count against CORR_WIDTH" has the figures.
 
-The outline follows from the cell area at placement:
+The outline follows from the cell area of the routed design:
 
-- synthesis without buffers: 456,490 um2 with 3,639 flops and 4,975 tied inputs
+- synthesis without buffers: 512,522 um2 with 4,374 flops and about 5,700 tied inputs
 - scan flops add 14.5 um2 each (sg13g2_sdfrbpq_1 over sg13g2_dfrbpq_1)
 - each tied input gets its own tie cell of 7.3 um2
 - the planned 1,300 hold cells take 16.3 um2 each
-- the clock tree stage adds 39,000 um2 of clock and repair buffers besides its hold cells (run ``cts_trunk``)
+- the clock tree, the fanout splits and timing repair add 64,000 um2 beyond those (run ``groute_nowire``)
 
-That is 0.606 mm2 of cells, so 50% utilization needs 1.211 mm2 of free area. With 2.544 mm2 of macros (4 x 0.4916 + 6 x 0.0963) the core is 3.753 mm2, or 2,451.36 by 1,530.90 um at 1.6 to 1, snapped to the 0.48 um site and the 3.78 um row. The die adds 9.60 um west and east and 7.56 um south and north. ``flow/settings.tcl`` holds this as a computation, so a new synthesis figure moves the outline and every macro origin with it.
+That is 0.703 mm2 of cells, so 50% utilization needs 1.405 mm2 of free area. With 2.544 mm2 of macros (4 x 0.4916 + 6 x 0.0963) the core is 3.949 mm2, or 2,513.76 by 1,572.48 um at 1.6 to 1, snapped to the 0.48 um site and the 3.78 um row. The die adds 9.60 um west and east and 7.56 um south and north. ``flow/settings.tcl`` holds this as a computation, so a new synthesis figure moves the outline and every macro origin with it. The second routed pass was built on an outline sized from the first synthesis (0.606 mm2 of cells), and its 0.705 mm2 of cells filled 58.3% of the free area. Before the clock tree exists, the floorplan check adds the allowance for hold cells, the tree and repair (0.085 mm2) to the placed cells, so that the utilization target of 47% to 53% is judged against the routed design at every stage.
 
 Floorplan
 ---------
@@ -142,36 +142,36 @@ Floorplan
      - Contents
    * - west column
      - 0 to 703
-     - 0 to 1,482
+     - 0 to 1,516
      - correlation macros, a facing pair at each die edge (channels ch1 and ch3), one macro of each set facing the central channel
    * - central channel, west part
      - 0 to 703
-     - 523 to 956
+     - 523 to 990
      - input unit, correlator, phase estimator
    * - V1
-     - 703 to 828
+     - 703 to 872
      - full height
      - mostly routing: correlator links to ch1 and ch3, density capped at 20% outside the central channel
    * - bank array
-     - 828 to 2,451
-     - 0 to 1,482
+     - 872 to 2,514
+     - 0 to 1,516
      - ``asc`` banks west, ``desc`` banks east; north row pins down, south row pins up
    * - central channel
-     - 703 to 2,451
-     - 627 to 854
+     - 703 to 2,514
+     - 627 to 888
      - read registers, drain, rotators, output unit
    * - V2
-     - 1,613 to 1,667
+     - 1,657 to 1,729
      - full height
      - south pins, clock trunk, reset, density capped at 20% outside the central channel
    * - north strip
      - full width
-     - 1,482 to 1,531
+     - 1,516 to 1,572
      - ordinary rows under a partial placement blockage, given up by revision B
 
 The correlator sits at the west end of the central channel, next to the ``asc`` read registers, the input and the correlation macros. The rotators sit near V2 between the ``asc`` and ``desc`` read registers, and the output unit at the east mouth. West pins sit in the central channel's mouth, east pins likewise, south pins at V2 and north pins above V1 and V2.
 
-Of the free area, the central channel with V1 and V2 holds about three quarters, ch1 and ch3 an eighth and the strip a tenth. V1 and V2 are the only vertical routes past the macros, to ch1, ch3 and the south pins. Filled to the channel's density, they held about 8,600 cells, much of it logic that talks to the central channel, and the global route overflowed on the vertical layers there. So above and below the central channel their placement density is capped at 20%, like the strip's at 30%. The placer also drew the correlator's datapath into ch1 and ch3, next to the correlation macros' pins, and its operands from the central channel then filled every layer over those macros. ch1 and ch3 are capped at 35%, so that mainly the macros' own registers and tie cells stay there, and the logic sits in the central channel at about 68%. The nets between ch1 and the central channel still pass through V1, which takes 70% of the width left by the macros, and the global route keeps back no more of Metal2 than of Metal4 (15%).
+Of the free area, the central channel with V1 and V2 holds about three quarters, ch1 and ch3 an eighth and the strip a tenth. V1 and V2 are the only vertical routes past the macros, to ch1, ch3 and the south pins. Filled to the channel's density, they held about 8,600 cells, much of it logic that talks to the central channel, and the global route overflowed on the vertical layers there. So above and below the central channel their placement density is capped at 20%, like the strip's at 30%. The placer also drew the correlator's datapath into ch1 and ch3, next to the correlation macros' pins, and its operands from the central channel then filled every layer over those macros. ch1 and ch3 are capped at 35%, so that mainly the macros' own registers and tie cells stay there, and the logic sits in the central channel at about 68%. The nets between ch1 and the central channel still pass through V1, which takes 70% of the width left by the macros. The global route keeps back 45% of Metal2, for the detailed router's pin access, 35% of Metal3 and 15% of Metal4 and Metal5.
 
 The macro origins are derived from the outline and snapped to the site and row grid, so they differ from the first estimate by up to 5 um:
 
@@ -190,14 +190,14 @@ u_desc1      1666.56   0         MX
 u_desc0      1666.56   854.28    R0
 ===========  ========  ========  ===========
 
-Positions are relative to the core's lower left corner. V1 is 125.65 um wide, V2 53.60 um and the central channel 227.58 um high. Rows stay 2.4 um from the sides of every macro and 10 um from its top and bottom edges, which leaves room for pin escape in front of the pin edge. The west pins (``bf_*``) and the east pins (``fp_*``) sit on Metal3, 5.6 um apart, in the mouths of the central channel. The south pins sit on Metal2 over V2, and the north pins on Metal2 over V1 (scan inputs and controls) and V2 (scan outputs).
+Positions are relative to the core's lower left corner. V1 is 169.33 um wide, V2 72.32 um and the central channel 261.60 um high. Rows stay 2.4 um from the sides of every macro and 10 um from its top and bottom edges, which leaves room for pin escape in front of the pin edge. The west pins (``bf_*``) and the east pins (``fp_*``) sit on Metal3, 5.6 um apart, in the mouths of the central channel. The south pins sit on Metal2 over V2, and the north pins on Metal2 over V1 (scan inputs and controls) and V2 (scan outputs).
 
 Clock, reset and test
 ---------------------
 
 - One clock tree from the south pin up V2 to a spine along the central channel, with branches down and up V1 to ch1 and ch3. Trunk buffers are placed by script and kept out of the north strip. The SRAM clock pins hang off the trunk earlier than the register leaves.
 - Clock gates for the correlator, the phase estimator, the drain path, the BIST controller and the configuration registers. Macro clocks are never gated.
-- Full scan with eight chains stitched by location after placement. No chain ends on a synchronizer stage.
+- Full scan with eight chains stitched by location after placement. No chain ends on a synchronizer stage. The mode register is the one flop held off the chains: its scan input is its own output and its load is blocked in scan mode, because on a chain the first shift edge moved every memory's BIST enable one edge after a self-test write, which the memories forbid (gate-level run of the second routed pass).
 - ``rst_n`` is synchronized on both edges, so the neighbours never see an unclocked change of ``bf_ready`` or ``fp_valid``. The clock must run during reset.
 
 Power grid

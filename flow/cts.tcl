@@ -195,6 +195,39 @@ foreach net [$block getNets] {
 }
 puts "leaf trees: [split_fanout $tree_nets_built 8 sg13g2_buf_8] fanout splits"
 
+# LEAF BUFFERS
+# The builder can leave a leaf buffer at its tree's branch point. One stood at the top of V1, 550 um from
+# the seven registers that it clocked, and gave them 153 ps of clock slew at typical. A buffer that clocks only
+# registers and stands more than 50 um from their centre is moved there, below the strip.
+set leaf_reach [expr {50 * $dbu}]
+set leaf_top [expr {$strip_bottom - round(2 * $row_height * $dbu)}]
+set moved_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks [list $iterm {*}[iterm_centre $iterm]]
+        } else {
+            set sinks {}
+            break
+        }
+    }
+    if {$driver eq "" || [llength $sinks] == 0} continue
+    if {![string match clkbuf_* [$driver getName]] && ![string match clock_split_* [$driver getName]]} continue
+    lassign [cluster_centre $sinks] x y
+    set y [expr {min($y, $leaf_top)}]
+    lassign [iterm_centre [$driver findITerm X]] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+        $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] $y
+        incr moved_leaves
+    }
+}
+puts "leaf buffers moved to their registers: $moved_leaves"
+
 detailed_placement -max_displacement {2000 400}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

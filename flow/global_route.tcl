@@ -17,9 +17,10 @@ tee -file $reports/groute.log "global_route -allow_congestion -congestion_iterat
 
 # TIMING REPAIR
 # Global-route parasitics replace the placement estimate here. New and resized cells are legalized and
-# their nets routed again incrementally.
+# their nets routed again incrementally. Slew and capacitance keep a margin of 15%, because detailed routing
+# lengthened a read register's net from under the limit to 396 fF.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -27,6 +28,7 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -max_passes 100
 source flow/fanout.tcl
+puts "buffer chains: [remove_buffer_chains] buffers removed"
 puts "fanout: [split_fanout_nets 8 sg13g2_buf_4] splits"
 global_route -start_incremental
 detailed_placement
@@ -39,6 +41,17 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 # Diodes are loads too, so nets that they took past the fanout limit are split again.
 global_route -start_incremental
 puts "fanout after antennas: [split_fanout_nets 8 sg13g2_buf_4] splits"
+detailed_placement
+tee -append -file $reports/groute.log {global_route -end_incremental -allow_congestion -verbose}
+
+# SECOND REPAIR
+# The diodes, the jumpers and the splits move wires after the first repair. A correlator gate was left
+# driving 0.27 pF at 3.4 ns of slew, so slew, capacitance and setup are repaired once more.
+estimate_parasitics -global_routing
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.05 -max_passes 50
+puts "buffer chains: [remove_buffer_chains] buffers removed"
+global_route -start_incremental
 detailed_placement
 tee -append -file $reports/groute.log {global_route -end_incremental -allow_congestion -verbose}
 

@@ -18,7 +18,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
-detailed_placement
+# Global placement left a register over the middle of a bank, 225 um from the nearest row, which is beyond
+# the legalizer's default reach.
+detailed_placement -max_displacement {2000 400}
 
 # SETUP REPAIR
 # The correlator's products missed by 0.93 ns on three nets of 0.1 pF or more driven by size-1 gates, so they

@@ -27,9 +27,17 @@ proc link_buffer {net x y} {
 # Every scan flop must be clocked by clk or by a clock gate on clk, all on the rising edge, so that no chain
 # needs a lockup latch.
 set clock_net [[$block findBTerm clk] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set flops {}
+set held_out 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[string match $scan_held_out [$inst getName]]} {
+        [$inst findITerm SCE] connect $scan_enable
+        [$inst findITerm SCD] connect [[$inst findITerm Q] getNet]
+        incr held_out
+        continue
+    }
     set clock [[$inst findITerm CLK] getNet]
     if {$clock ne $clock_net} {
         set driver [$clock getFirstOutput]
@@ -39,6 +47,9 @@ foreach inst [$block getInsts] {
         }
     }
     lappend flops [list [$inst getName] {*}[box_centre [$inst getBBox]]]
+}
+if {$held_out == 0} {
+    error "no scan flop matches $scan_held_out"
 }
 
 # CHAIN ORDER
@@ -73,7 +84,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # STITCHING
 # A link longer than 50 um starts at a buffer beside its flop, so that the flop's functional net does not
 # carry the scan wire.
-set scan_enable [[$block findBTerm scan_en] getNet]
 set link_limit [expr {50 * $dbu}]
 set link_master [[ord::get_db] findMaster sg13g2_buf_1]
 set link_buffers 0
@@ -130,8 +140,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts $channel [format "%-5d  %-10s  %-11s  %6d  %9.0f  %-40s  %s" $chain scan_in\[$chain\] scan_out\[$chain\] \
         [llength $names] [lindex $wire_lengths $chain] [lindex $names 0] [lindex $names end]]
 }
-puts $channel [format "\n%d scan flops on %d chains, %.0f um of chain wire between cell centres, %d link buffers" \
-    [llength $flops] $chain_count [::tcl::mathop::+ {*}$wire_lengths] $link_buffers]
+puts $channel [format "\n%d scan flops on %d chains, %d held out, %.0f um of chain wire between cell centres, %d link buffers" \
+    [llength $flops] $chain_count $held_out [::tcl::mathop::+ {*}$wire_lengths] $link_buffers]
 close $channel
 
 set channel [open $build/scan_chains.txt w]

@@ -51,15 +51,16 @@ lassign $macro_size(RM_IHPSG13_1P_2048x64_c2_bm_bist) bank_width bank_height
 lassign $macro_size(RM_IHPSG13_2P_256x32_c2_bm_bist) corr_width corr_height
 set macro_area [expr {4 * $bank_width * $bank_height + 6 * $corr_width * $corr_height}]
 
-# The outline follows from the cell area at placement. Synthesis gave the cell area, flop count and tied
-# inputs below, without buffers. A scan flop adds 14.5 um2 (sdfrbpq_1 over dfrbpq_1), every tied input
+# The outline follows from the cell area of the routed design. Synthesis gave the cell area, flop count and
+# tied inputs below, without buffers. A scan flop adds 14.5 um2 (sdfrbpq_1 over dfrbpq_1), every tied input
 # gets a tie cell of 7.3 um2, and the plan's 1,300 hold cells take 16.3 um2 each (dlygate4sd3_1). The clock
-# tree stage added 39,000 um2 of clock and repair buffers besides its hold cells.
-set synth_area 456490.0
-set synth_flops 3639
-set tied_inputs 4975
-set tree_area 39000.0
-set cell_area [expr {$synth_area + $synth_flops * (63.504 - 48.9888) + ($tied_inputs - 2) * 7.2576 + 1300 * 16.3296 + $tree_area}]
+# tree, the fanout splits and timing repair added 64,000 um2 beyond those in the last global route.
+set synth_area 512522.0
+set synth_flops 4374
+set tied_inputs 5707
+set tree_area 64000.0
+set after_placement [expr {1300 * 16.3296 + $tree_area}]
+set cell_area [expr {$synth_area + $synth_flops * (63.504 - 48.9888) + ($tied_inputs - 2) * 7.2576 + $after_placement}]
 set utilization 0.50
 set aspect 1.6
 
@@ -130,8 +131,15 @@ set place_dont_use {
 }
 set port_buffer sg13g2_buf_4
 
-# Global-route capacity kept back per layer. About 340 nets join ch1 to the central channel through V1, whose
-# 231 tracks a layer gave only 277 on Metal2 and Metal4 with 0.65 kept back on Metal2, so Metal2 keeps back
-# no more than Metal4. The horizontal wires out of ch3 into V1 overflowed by one or two a cell with half of
-# Metal3 kept back, so Metal3 keeps back 35%.
-set route_adjustments {Metal2 0.15 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+# SCAN
+# The mode register stays off the chains and holds through shift, because a shift would move every memory's
+# BIST enable outside reset, one edge after a self-test access.
+set scan_held_out {bist_mode$*}
+
+# Global-route capacity kept back per layer. About 340 nets join ch1 to the central channel through V1. On
+# the first outline its 231 tracks a layer gave only 277 on Metal2 and Metal4 with 0.65 kept back on Metal2.
+# V1 is now 169 um wide, 352 tracks a layer, and Metal2 keeps back 45% so that detailed routing finds room
+# beside the cell pins; the global route stayed free of overflow with it (run groute_adj). The horizontal
+# wires out of ch3 into V1 overflowed by one or two a cell with half of Metal3 kept back, so Metal3 keeps
+# back 35%.
+set route_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.15 Metal5 0.15}

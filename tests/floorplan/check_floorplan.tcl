@@ -106,6 +106,8 @@ foreach inst [$block getInsts] {
 
 # UTILIZATION AND OUTLINE
 # Fill and decap cells (class CORE SPACER) take the space that utilization leaves free, so they are not counted.
+# The target holds for the routed design. Before the clock tree exists, the hold cells, tree and repair that
+# the outline allows for are added to the placed cells.
 check utilization {
     set cell_area 0.0
     set macro_area 0.0
@@ -123,10 +125,14 @@ check utilization {
     }
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     set free_area [expr {$core_area - $macro_area}]
-    set utilization [expr {$cell_area / $free_area}]
+    set allowance 0.0
+    if {[$block findInst clock_trunk_0] eq "NULL"} {
+        set allowance [setting after_placement]
+    }
+    set utilization [expr {($cell_area + $allowance) / $free_area}]
     list [expr {abs($utilization - $planned_utilization) <= $utilization_tolerance}] \
-        [format "%.1f%% (%.0f um2 of cells over %.0f um2 of core without macros, %d fill cells left out), target %.0f%% to %.0f%%" \
-            [expr {100 * $utilization}] $cell_area $free_area $spacers \
+        [format "%.1f%% (%.0f um2 of cells and %.0f um2 allowed for hold cells, clock tree and repair over %.0f um2 of core without macros, %d fill cells left out), target %.0f%% to %.0f%%" \
+            [expr {100 * $utilization}] $cell_area $allowance $free_area $spacers \
             [expr {100 * ($planned_utilization - $utilization_tolerance)}] \
             [expr {100 * ($planned_utilization + $utilization_tolerance)}]]
 }
@@ -620,13 +626,22 @@ check "scan chains" {
         if {[llength [lsort -unique $outputs]] != [llength $outputs]} {
             lappend problems "chains share a scan_out port"
         }
-        if {$on_chain != [llength $scan_flops]} {
-            lappend problems "$on_chain of [llength $scan_flops] scan flops are on a chain"
+        set held {}
+        foreach inst $scan_flops {
+            if {[string match [setting scan_held_out] [$inst getName]]} {
+                lappend held $inst
+                if {[[$inst findITerm SCD] getNet] ne [[$inst findITerm Q] getNet]} {
+                    lappend problems "[$inst getName] is held out of the chains but its SCD is not its own Q"
+                }
+            }
+        }
+        if {$on_chain + [llength $held] != [llength $scan_flops]} {
+            lappend problems "$on_chain of [llength $scan_flops] scan flops are on a chain and [llength $held] held out"
         }
         if {[llength $problems]} {
             list 0 [first_few $problems]
         } else {
-            list 1 "[llength $inputs] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops hold all [llength $scan_flops] scan flops"
+            list 1 "[llength $inputs] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops hold all [llength $scan_flops] scan flops but [llength $held] held out"
         }
     }
 }
