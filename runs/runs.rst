@@ -27,6 +27,10 @@ place_weights     aae40ba  global route  not run    not run    not run        79
 groute_nowire     aae40ba  global route  -2.310     -15.9      +0.026 (fast)  0         not run     665,604 / 47,026
 route_second      aae40ba  detail route  -2.208     -28.4      +0.036 (fast)  0         0 (router)  see sign-off row
 signoff_second    aae40ba  sign-off      -3.062     -67.7      +0.038 (fast)  0         0           705,121 / 48,937
+groute_pipe3      1bd481a  global route  -1.492     -11.1      +0.053 (fast)  0         not run     714,928 / 50,023
+groute_adj        1bd481a  global route  -1.466     -16.8      +0.050 (fast)  0         not run     715,908 / 50,058
+groute_pipe4      e47cb6f  global route  -0.992     -1.76      +0.051 (fast)  0         not run     718,559 / 50,293
+groute_pipe       e47cb6f  global route  -0.206     -0.274     +0.051 (fast)  0         not run     718,043 / 50,220
 ================  =======  ============  =========  =========  =============  ========  ==========  ==========================
 
-The clock tree runs time func with propagated clocks and placement parasitics, and the global route run with global-route parasitics. From ``groute_rc`` on, the estimates use wire capacitance fitted to sign-off's extraction, and the runs from ``groute_rc`` to ``groute_nowire`` are in the record "Wire capacitance and the two new register stages". ``route_second`` and ``signoff_second`` ran as one ``make signoff`` from a clean checkout (record "Second routed pass, from a clean checkout"); ``groute_final`` is its global route. The detailed route and ECO rows are the flow's own timing with the platform's nominal extraction, and the sign-off row is the command's, with its slow-corner wires. ``route_chan`` was routed before its global and detailed route read the port budgets with the tree built (``runs/route.rst``). The ``cts_trunk`` run used the earlier floorplan of ``place_repair``. The runs between ``place_repair`` and ``place_chan`` are in the record "Routing capacity of the channels".
+The clock tree runs time func with propagated clocks and placement parasitics, and the global route run with global-route parasitics. From ``groute_rc`` on, the estimates use wire capacitance fitted to sign-off's extraction, and the runs from ``groute_rc`` to ``groute_nowire`` are in the record "Wire capacitance and the two new register stages". ``route_second`` and ``signoff_second`` ran as one ``make signoff`` from a clean checkout (record "Second routed pass, from a clean checkout"); ``groute_final`` is its global route. The runs from ``groute_pipe3`` to ``groute_pipe`` are in the record "Pipelined multipliers, a new outline and the BIST gate-level failure"; they ran with uncommitted flow changes on top of the named commit, each of which is in commit e326575, and ``groute_pipe`` is its flow. The detailed route and ECO rows are the flow's own timing with the platform's nominal extraction, and the sign-off row is the command's, with its slow-corner wires. ``route_chan`` was routed before its global and detailed route read the port budgets with the tree built (``runs/route.rst``). The ``cts_trunk`` run used the earlier floorplan of ``place_repair``. The runs between ``place_repair`` and ``place_chan`` are in the record "Routing capacity of the channels".
