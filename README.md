@@ -38,7 +38,7 @@ The project's own scripts ran in the same `make signoff` on the final database a
 
 ## RTL freeze
 
-The RTL was frozen at commit 0605380, and the first full pass to GDS was built from it. Since then it has changed twice, each time for a setup miss that the routed pass and global route with fitted wires reported (`runs/wire_rc.rst`): commit da76be6 gives the correlator's rounded terms a register stage ahead of the accumulation, and commit 140f63b splits the rotators' gain correction over two stages, which adds one cycle of zone latency. The RTL is now frozen at 140f63b. An RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Revision B keeps this netlist.
+The RTL was frozen at commit 0605380, and the first full pass to GDS was built from it. Since then it has changed four times, each for a miss that a run reported. Commit da76be6 gives the correlator's rounded terms a register stage ahead of the accumulation, and commit 140f63b splits the rotators' gain correction over two stages, which adds one cycle of zone latency (both for setup misses, `runs/wire_rc.rst`). Commit 1bd481a splits each correlator multiplier over two stages, for the second routed pass's 3.062 ns setup miss, and commit e47cb6f holds the mode register in scan mode, for the final netlist's BIST gate-level failure (`runs/groute_third.rst`). The RTL is now frozen at e47cb6f. An RTL change needs a reason from a report, a review finding or a failing test, named in its commit. Revision B keeps this netlist.
 
 ## Layout of the repository
 
