@@ -78,12 +78,18 @@ proc common_branch {runs} {
     return [lindex $common end]
 }
 
-# The run nearest to a point, as {run x y distance} with the foot point on that run.
+# The run nearest to a point, as {run x y distance} with the foot point on that run. A point in the north
+# strip looks only at the tops of V1 and V2, because a foot point across a macro left a strip register with
+# 2.5 mm of clock wire round the macro and 609 ps of clock slew.
 proc nearest_run {x y} {
-    global trunk_points trunk_runs
+    global trunk_points trunk_runs strip_bottom
     set best {}
     set index 0
     foreach {from to} $trunk_runs {
+        if {$y >= $strip_bottom && $to ni {v1_top v2_top}} {
+            incr index 2
+            continue
+        }
         lassign [dict get $trunk_points $from] x1 y1
         lassign [dict get $trunk_points $to] x2 y2
         set foot_x [expr {min(max($x, min($x1, $x2)), max($x1, $x2))}]

@@ -56,9 +56,10 @@ detailed_placement
 tee -append -file $reports/groute.log {global_route -end_incremental -allow_congestion -verbose}
 
 # HOLD
-# Hold is repaired last, once the splits and their legalization have moved cells.
+# Hold is repaired last, once the splits and their legalization have moved cells. A margin of 0.05 ns here
+# left a self-test data input of u_asc0 0.038 ns short at sign-off's fast corner, so the margin is 0.12 ns.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.12
 global_route -start_incremental
 detailed_placement
 tee -append -file $reports/groute.log {global_route -end_incremental -allow_congestion -verbose}

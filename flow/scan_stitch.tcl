@@ -83,7 +83,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # STITCHING
 # A link longer than 50 um starts at a buffer beside its flop, so that the flop's functional net does not
-# carry the scan wire.
+# carry the scan wire. Every scan input starts at a buffer beside its pin, like the other input ports.
 set link_limit [expr {50 * $dbu}]
 set link_master [[ord::get_db] findMaster sg13g2_buf_1]
 set link_buffers 0
@@ -97,7 +97,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set inst [$block findInst $name]
         lassign [box_centre [$inst getBBox]] x y
         set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
-        if {$distance > $link_limit && $previous ne [$input getNet]} {
+        if {$previous eq [$input getNet] || $distance > $link_limit} {
             set previous [link_buffer $previous $from_x $from_y]
         }
         [$inst findITerm SCE] connect $scan_enable
