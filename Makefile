@@ -109,9 +109,13 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) -log $(BUILD)/logs/route.log flow/detail_route.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
-# Not yet on the way to the final views: its first run made the routed setup slack worse (runs/route.rst).
+# Repairs the routed database on the parasitics of a sign-off run of it. Not yet on the way to the final
+# views, because that needs a second sign-off run.
+ECO_PARASITICS ?= build/signoff/bistre_mcc/parasitics
+export ECO_PARASITICS
+
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/extract.tcl)
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/fanout.tcl $(wildcard $(ECO_PARASITICS)/*.spef))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl

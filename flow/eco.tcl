@@ -10,15 +10,21 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # PARASITICS
-# The slow corner's wires read about 12% light with the platform's one process corner. The setup margin
-# below covers that. The timer takes extracted parasitics only from a SPEF.
-exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log $build/logs/extract.log \
-    flow/extract.tcl >@ stdout 2>@ stderr
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/route.spef
+# The repair reads the parasitics of a sign-off run on this routed design, because the flow's own extraction
+# read the slow corner's wires about 12% light. New wires get the fitted estimate.
+set parasitics $::env(ECO_PARASITICS)
+foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+    if {![file exists $parasitics/$file]} {
+        error "no sign-off parasitics at $parasitics/$file"
+    }
+    read_spef -corner $corner $parasitics/$file
 }
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+set channel [open $reports/eco.before.rpt w]
+foreach corner {slow fast} {
+    puts $channel [format "%-6s setup %8.3f ns   tns %10.3f ns   hold %8.3f ns" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+close $channel
 
 # Each cell's master and place before the repair, to find the nets whose pins change.
 set before [dict create]
@@ -27,18 +33,35 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The router's detours left long nets on size-1 drivers in the correlator and the reset tree. They are
-# buffered and resized on the extracted wires, then setup and hold are repaired.
 remove_fillers
+set_routing_layers -signal $signal_layers -clock Metal2-Metal5
+set_route_adjustments
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.3 -max_passes 200 -skip_buffer_removal
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_buffer_removal
+source flow/fanout.tcl
+puts "buffer chains: [remove_buffer_chains] buffers removed"
 repair_timing -hold -hold_margin 0.05
+
+# Cells that kept their master are locked while the new and resized ones are legalized, because every moved
+# neighbour loses its wires too.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose -report_file_name $reports/eco.check_placement.rpt
 
 # Nets of new, resized or moved cells lose their wires and are routed again.
-set touched {}
+set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -60,10 +83,32 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 global_connect
 
-# ROUTE AND FILL
-detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# ROUTE, ANTENNAS AND FILL
+# Rerouted long nets can break the antenna rules again, so diodes and another route follow, three rounds at
+# most. The diodes are placed inside an incremental global route, because the router refused guides that a
+# plain repair had left congested (DRT-0352).
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 global_connect
+detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file $reports/eco.antennas.$round.rpt]} break
+    remove_fillers
+    global_route -start_incremental
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists $before [$inst getName]]} continue
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+}
 check_antennas -report_file $reports/eco.antennas.rpt
 
 save_stage eco
