@@ -109,19 +109,24 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) -log $(BUILD)/logs/route.log flow/detail_route.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
-# Repairs the routed database on the parasitics of a sign-off run of it. Not yet on the way to the final
-# views, because that needs a second sign-off run.
+# Repairs the routed database on the parasitics of a sign-off run of it, after a first make signoff:
+#   cp -r build/signoff/bistre_mcc/parasitics build/eco_parasitics
+#   make signoff FINAL_STAGE=eco ECO_PARASITICS=build/eco_parasitics
 ECO_PARASITICS ?= build/signoff/bistre_mcc/parasitics
 export ECO_PARASITICS
 
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/fanout.tcl $(wildcard $(ECO_PARASITICS)/*.spef))
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/fanout.tcl flow/clock_trunk.tcl $(wildcard $(ECO_PARASITICS)/*.spef))
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl
 
 # FINAL DATABASE, NETLIST AND GDS
-$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
+# FINAL_STAGE=eco takes the views from the ECO's database instead of the routed one.
+FINAL_STAGE ?= route
+export FINAL_STAGE
+
+$(BUILD)/final.stamp: $(BUILD)/$(FINAL_STAGE).odb FORCE
 	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/final.tcl flow/stream.py)
 
 $(BUILD)/final.gds: $(BUILD)/final.stamp

@@ -32,6 +32,60 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# CLOCK LEAVES
+# A few registers in the far ends of the north strip hang on a tap 800 um away and see up to 173 ps of clock
+# slew. Each net that clocks only registers and whose driver stands more than 700 um from them gets a
+# buffer at the register nearest their centre. A clock net with more than 8 loads gets its loads split.
+source flow/clock_trunk.tcl
+set clock_reach [expr {700 * [$block getDbUnitsPerMicron]}]
+set clock_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        lappend loads $iterm
+        if {[[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend sinks [list $iterm {*}[iterm_centre $iterm]]
+        }
+    }
+    if {$driver eq ""} continue
+    if {[llength $loads] > 8} {
+        set ::clock_splits 0
+        while {[$block findInst clock_split_$::clock_splits] ne "NULL" || [$block findInst clock_split_eco_$::clock_splits] ne "NULL"} {
+            incr ::clock_splits
+        }
+        lassign [iterm_centre $driver] x y
+        set split [clock_buffer sg13g2_buf_8 clock_split_eco_$::clock_splits $x $y $net]
+        foreach iterm [lrange $loads 7 end] {
+            move_load $iterm [[$split findITerm X] getNet]
+        }
+        incr clock_buffers
+        continue
+    }
+    if {[llength $sinks] == 0 || [llength $sinks] != [llength $loads]} continue
+    lassign [cluster_centre $sinks] x y
+    lassign [iterm_centre $driver] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $clock_reach} continue
+    set nearest [lindex $sinks 0]
+    foreach sink $sinks {
+        if {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y) < abs([lindex $nearest 1] - $x) + abs([lindex $nearest 2] - $y)} {
+            set nearest $sink
+        }
+    }
+    set leaf [clock_buffer sg13g2_buf_4 clock_leaf_eco_$clock_buffers [lindex $nearest 1] [lindex $nearest 2] $net]
+    foreach sink $sinks {
+        move_load [lindex $sink 0] [[$leaf findITerm X] getNet]
+    }
+    incr clock_buffers
+}
+puts "eco: $clock_buffers clock buffers added"
+
 # REPAIR
 remove_fillers
 set_routing_layers -signal $signal_layers -clock Metal2-Metal5

@@ -2,7 +2,7 @@ source flow/common.tcl
 
 # The port budgets count from the mean clock arrival only once the tree is built.
 set ::clock_tree_built 1
-load_stage route
+load_stage $::env(FINAL_STAGE)
 source flow/wire_rc.tcl
 set_propagated_clock [all_clocks]
 global_connect
