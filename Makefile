@@ -109,7 +109,9 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) -log $(BUILD)/logs/route.log flow/detail_route.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
-# Repairs the routed database on the parasitics of a sign-off run of it, after a first make signoff:
+# Repairs the routed database on the parasitics of a sign-off run of it, after a first make signoff. Its last
+# run added clock buffers that were left unrouted and lost setup (runs/route_fourth.rst), so the views are
+# taken from the routed database unless FINAL_STAGE=eco is given:
 #   cp -r build/signoff/bistre_mcc/parasitics build/eco_parasitics
 #   make signoff FINAL_STAGE=eco ECO_PARASITICS=build/eco_parasitics
 ECO_PARASITICS ?= build/signoff/bistre_mcc/parasitics

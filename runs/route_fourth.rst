@@ -32,4 +32,24 @@ The ECO read sign-off's parasitics of this database, which it timed at +0.479 ns
 Sign-off of the ECO
 -------------------
 
-Filled in below from ``signoff_eco``.
+The ECO made the design worse, so the views stay those of the routed pass and ``runs/signoff.csv`` holds the routed pass's figures. Sign-off of the ECO's database read:
+
+- clocks passed, so the buffers beside the far strip registers took their slew under 150 ps
+- setup failed by 0.184 ns on 2 endpoints in ``u_rotator0`` (``last_y[13]`` to ``low_q[23]``), where the routed pass had +0.479 ns
+- the slew of ``u_desc0`` and ``u_desc1`` ``A_BIST_ADDR[7]`` rose to 0.879 ns, and ``place13584`` still drove 311.7 fF
+- parasitics failed: 9 of the new clock leaf nets had no or partial parasitics, so they were left unrouted or open, although the router reported no violation
+
+The clock buffers were added before the incremental global route started, so the router most likely never got guides for their nets. The rotator's setup loss and the new address slews were not traced. The stage needs the clock edits inside the incremental route and a timing report on its own extraction before it can stand on the views' path. The remaining checks of that run were not read.
+
+=========================  =================================  =================================
+Figure                     Routed pass (signoff_fourth)       ECO (signoff_eco)
+=========================  =================================  =================================
+Setup, slow                +0.479 ns                          -0.184 ns, 2 endpoints
+Hold, fast                 -0.08 ps, 1 endpoint               not read
+Clock slew, typical        172.84 ps, 3 pins                  passed
+Slew misses, slow          2 pins, worst 0.610 ns             4 pins, worst 0.879 ns
+Capacitance misses         1 pin, 310.2 fF                    1 pin, 311.7 fF
+Parasitics                 passed                             9 nets without parasitics
+=========================  =================================  =================================
+
+The own checks on the routed pass: the scan shift simulation passed through all eight chains (546 to 547 flops and the held-out mode register), the four-state simulation passed, utilization 51.2%. The clock check passed insertion (2.554 ns slow at most) and failed skew (0.675 ns slow, counted from ``u_corr0_0``'s self-test clock pin, which leads on purpose) and clock slew (0.173 ns typical). The floorplan check failed on two clock balance pads, ``clock_pad_424`` and ``clock_pad_425``, legalized into the north strip.

@@ -34,6 +34,8 @@ groute_pipe       e47cb6f  global route  -0.206     -0.274     +0.051 (fast)  0 
 groute_third      e326575  global route  -0.478     -0.960     +0.046 (fast)  0         not run     716,652 / 50,100
 route_third       e326575  detail route  +0.891     0.00       -0.043 (fast)  0         0 (router)  see sign-off row
 signoff_third     e326575  sign-off      +0.625     0.00       -0.038 (fast)  0         0           716,984 / 50,161
+signoff_fourth    8fce665  sign-off      +0.479     0.00       -0.000 (fast)  0         0           721,868 / 50,413
+signoff_eco       27088d2  timing ECO    -0.184     -0.191     not read       0         0 (router)  not kept
 ================  =======  ============  =========  =========  =============  ========  ==========  ==========================
 
-The clock tree runs time func with propagated clocks and placement parasitics, and the global route run with global-route parasitics. From ``groute_rc`` on, the estimates use wire capacitance fitted to sign-off's extraction, and the runs from ``groute_rc`` to ``groute_nowire`` are in the record "Wire capacitance and the two new register stages". ``route_second`` and ``signoff_second`` ran as one ``make signoff`` from a clean checkout (record "Second routed pass, from a clean checkout"); ``groute_final`` is its global route. The runs from ``groute_pipe3`` to ``groute_pipe`` are in the record "Pipelined multipliers, a new outline and the BIST gate-level failure"; they ran with uncommitted flow changes on top of the named commit, each of which is in commit e326575, and ``groute_pipe`` is its flow. ``groute_third``, ``route_third`` and ``signoff_third`` ran as one ``make signoff`` from a clean checkout of e326575 (record "Third routed pass, from a clean checkout"). The detailed route and ECO rows are the flow's own timing with the platform's nominal extraction, and the sign-off row is the command's, with its slow-corner wires. ``route_chan`` was routed before its global and detailed route read the port budgets with the tree built (``runs/route.rst``). The ``cts_trunk`` run used the earlier floorplan of ``place_repair``. The runs between ``place_repair`` and ``place_chan`` are in the record "Routing capacity of the channels".
+The clock tree runs time func with propagated clocks and placement parasitics, and the global route run with global-route parasitics. From ``groute_rc`` on, the estimates use wire capacitance fitted to sign-off's extraction, and the runs from ``groute_rc`` to ``groute_nowire`` are in the record "Wire capacitance and the two new register stages". ``route_second`` and ``signoff_second`` ran as one ``make signoff`` from a clean checkout (record "Second routed pass, from a clean checkout"); ``groute_final`` is its global route. The runs from ``groute_pipe3`` to ``groute_pipe`` are in the record "Pipelined multipliers, a new outline and the BIST gate-level failure"; they ran with uncommitted flow changes on top of the named commit, each of which is in commit e326575, and ``groute_pipe`` is its flow. ``groute_third``, ``route_third`` and ``signoff_third`` ran as one ``make signoff`` from a clean checkout of e326575 (record "Third routed pass, from a clean checkout"). ``signoff_fourth`` is one ``make signoff`` from a clean checkout of 8fce665, and ``signoff_eco`` the ECO stage and sign-off on that build (record "Fourth routed pass and its ECO"). The detailed route and ECO rows are the flow's own timing with the platform's nominal extraction, and the sign-off row is the command's, with its slow-corner wires. ``route_chan`` was routed before its global and detailed route read the port budgets with the tree built (``runs/route.rst``). The ``cts_trunk`` run used the earlier floorplan of ``place_repair``. The runs between ``place_repair`` and ``place_chan`` are in the record "Routing capacity of the channels".
