@@ -39,7 +39,7 @@ The ECO made the design worse, so the views stay those of the routed pass and ``
 - the slew of ``u_desc0`` and ``u_desc1`` ``A_BIST_ADDR[7]`` rose to 0.879 ns, and ``place13584`` still drove 311.7 fF
 - parasitics failed: 9 of the new clock leaf nets had no or partial parasitics, so they were left unrouted or open, although the router reported no violation
 
-The clock buffers were added before the incremental global route started, so the router most likely never got guides for their nets. The rotator's setup loss and the new address slews were not traced. The stage needs the clock edits inside the incremental route and a timing report on its own extraction before it can stand on the views' path. The remaining checks of that run were not read.
+Its LVS check confirmed 9 opens, ``clock_leaf_eco_12_net`` in 2 pieces among them. The run was stopped after LVS, so DRC and the later checks were not run. The clock buffers were added before the incremental global route started, so the router most likely never got guides for their nets. The rotator's setup loss and the new address slews were not traced. The stage needs the clock edits inside the incremental route and a timing report on its own extraction before it can stand on the views' path.
 
 =========================  =================================  =================================
 Figure                     Routed pass (signoff_fourth)       ECO (signoff_eco)
