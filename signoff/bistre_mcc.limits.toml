@@ -51,3 +51,9 @@ max = 4096
 [[goal]]
 figure = "bench_zone_latency"
 max = 53
+
+# Outline at 50% utilization and 1.6 to 1, set at RTL freeze: the macros' 2,544,134 um2 plus twice the
+# routed standard-cell area of 721,868 um2, with the 8.3 um core margin, gives a die of 2,547.6 by 1,592.2 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4060000
