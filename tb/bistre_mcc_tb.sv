@@ -123,6 +123,8 @@ module bistre_mcc_tb;
   bit          bist_mode = 1'b0;
   int          reset_fall = 0;
   int          reset_rise = 0;
+  int          reset_entry = 0;     // first edge at which the block must be in reset
+  bit          direct_reset = 1'b0; // rst_n fell in scan mode
   int          resets = 0;
   int          epoch = 0;
   int          last_progress = 0;
@@ -294,16 +296,20 @@ module bistre_mcc_tb;
     edge_count++;
     west_taken = 1'b0;
 
-    if (!rst_n && rst_n_before)
+    // A reset that starts in scan mode has cleared the registers directly, so the block is in reset from edge E.
+    if (!rst_n && rst_n_before) begin
       reset_fall = edge_count;
+      reset_entry = direct_reset ? edge_count : edge_count + 2;
+      direct_reset = 1'b0;
+    end
     if (rst_n && !rst_n_before) begin
       reset_rise = edge_count;
       first_access_delay = 0;
       last_progress = edge_count;
     end
     rst_n_before = rst_n;
-    in_reset = reset_fall > 0 && edge_count >= reset_fall + 2 && (reset_fall > reset_rise || edge_count <= reset_rise + RELEASE_EDGES);
-    if (edge_count == reset_fall + 2) begin
+    in_reset = reset_fall > 0 && edge_count >= reset_entry && (reset_fall > reset_rise || edge_count <= reset_rise + RELEASE_EDGES);
+    if (edge_count == reset_entry) begin
       armed = 1'b1;
       bist_mode = bist_en;
     end
@@ -706,7 +712,13 @@ module bistre_mcc_tb;
     repeat (cycles)
       @(negedge clk);
 
+    // rst_n falls 1 ns before scan mode ends, while it still clears the registers directly, and the block must then
+    // stay in reset through the change of mode.
     set_period(functional_period);
+    bist_en = mode;
+    rst_n = 1'b0;
+    direct_reset = 1'b1;
+    #1;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     pulse_reset(mode);
