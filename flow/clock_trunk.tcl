@@ -263,7 +263,9 @@ proc build_trunk {name source_net source_x source_y loads step master} {
 }
 
 # A trunk net over the fanout limit keeps its trunk buffers and passes its other loads, in order of x, to
-# extra buffers beside its driver.
+# extra buffers beside its driver. Past limit - 1 such buffers the buffers themselves are split again, so
+# that every load of the net sits the same number of levels down. One pass left a correlator trunk buffer
+# with 8 splits and its next trunk buffer, 9 loads.
 proc split_fanout {nets limit master} {
     set splits 0
     foreach net [lsort -unique $nets] {
@@ -274,20 +276,24 @@ proc split_fanout {nets limit master} {
                 set driver [$iterm getInst]
             } elseif {[string match clock_trunk_* [[$iterm getInst] getName]]} {
                 incr trunk
-            } else {
+            } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
                 lappend loads $iterm
             }
         }
-        if {[llength $loads] + $trunk <= $limit} continue
-        set loads [lsort -command compare_x $loads]
         lassign [$driver getLocation] x y
-        for {set first 0} {$first < [llength $loads]} {incr first $limit} {
-            set split [clock_buffer $master clock_split_$::clock_splits $x $y $net]
-            incr ::clock_splits
-            foreach iterm [lrange $loads $first [expr {$first + $limit - 1}]] {
-                move_load $iterm [[$split findITerm X] getNet]
+        set loads [lsort -command compare_x $loads]
+        while {[llength $loads] + $trunk > $limit && [llength $loads] > 1} {
+            set level {}
+            for {set first 0} {$first < [llength $loads]} {incr first $limit} {
+                set split [clock_buffer $master clock_split_$::clock_splits $x $y $net]
+                incr ::clock_splits
+                foreach iterm [lrange $loads $first [expr {$first + $limit - 1}]] {
+                    move_load $iterm [[$split findITerm X] getNet]
+                }
+                lappend level [$split findITerm A]
+                incr splits
             }
-            incr splits
+            set loads $level
         }
     }
     return $splits

@@ -235,9 +235,11 @@ report_clock_skew -setup -digits 3 > $reports/cts.skew_leaves.rpt
 
 # BALANCE
 # Each tap is padded until the middle of its registers' arrivals meets the latest tap's, and each macro
-# tap until it arrives 0.3 ns ahead of that, which the macros' input hold relies on. Delay cells take the
-# bulk of each pad and buffers the rest. With buffers alone the near taps took about 1,200 of them.
-set macro_lead 0.3
+# tap until it arrives 0.2 ns ahead of that, which the banks' read paths and the macros' input hold rely
+# on. Delay cells take the bulk of each pad and buffers the rest. With buffers alone the near taps took
+# about 1,200 of them. A lead of 0.3 ns put the correlation macros 0.675 ns ahead of the latest register,
+# past the 0.6 ns skew window, while the banks' worst read slack was 0.78 ns (runs/closure.rst).
+set macro_lead 0.2
 proc measure_taps {} {
     global tap_sinks
     set middles [dict create]
@@ -298,6 +300,17 @@ foreach {master unit rounds bias} $pad_cells {
 }
 balance_round $latest $unit sg13g2_buf_2 0.4
 puts "balance: $clock_pads pads"
+
+# Clock cells stay where they were legalized, outside the strip. Left free, two balance pads were pushed
+# into the strip by the legalization after the timing repair of global routing.
+set clock_cells 0
+foreach inst [$block getInsts] {
+    if {[regexp {^(clock_|clkbuf|clkload)} [$inst getName]] || [string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus FIRM
+        incr clock_cells
+    }
+}
+puts "clock cells fixed in place: $clock_cells"
 
 foreach inst $strip_cells {
     $inst setPlacementStatus PLACED

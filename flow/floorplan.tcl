@@ -65,6 +65,18 @@ set desc_left [expr {$core_margin_x + $desc_x}]
 set strip_bottom [expr {$core_margin_y + $array_top}]
 create_blockage -region [list $core_margin_x $strip_bottom [lindex $core_box 2] [lindex $core_box 3]] -max_density $strip_density
 
+# Only the strip above V1 and V2 is open to cells, since its far ends lie 600 um and more from the logic
+# they would serve. There 359 cells of the fourth routed pass had nets over 300 um long, and 3 registers saw
+# 173 ps of clock slew from a tap at the top of V2.
+set strip_open [list [expr {$corr_right - $strip_window}] [expr {$asc_left + $strip_window}] \
+    [expr {$asc_right - $strip_window}] [expr {$desc_left + $strip_window}]]
+set left $core_margin_x
+foreach {open_left open_right} $strip_open {
+    create_blockage -region [list $left $strip_bottom $open_left [lindex $core_box 3]]
+    set left $open_right
+}
+create_blockage -region [list $left $strip_bottom [lindex $core_box 2] [lindex $core_box 3]]
+
 # VERTICAL CHANNELS
 # Above and below the central channel, V1 and V2 are the only vertical routes past the macros, to the facing
 # channels and the south pins. Filled to the placement density, their cells took those tracks and the first

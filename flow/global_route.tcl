@@ -17,10 +17,11 @@ tee -file $reports/groute.log "global_route -allow_congestion -congestion_iterat
 
 # TIMING REPAIR
 # Global-route parasitics replace the placement estimate here. New and resized cells are legalized and
-# their nets routed again incrementally. Slew and capacitance keep a margin of 15%, because detailed routing
-# lengthened a read register's net from under the limit to 396 fF.
+# their nets routed again incrementally. Slew keeps a margin of 20% and capacitance 15%, because detailed
+# routing lengthened a read register's net from under the limit to 396 fF and two SRAM address nets from
+# under the limit to 0.610 ns.
 estimate_parasitics -global_routing
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 20 -cap_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -48,7 +49,7 @@ tee -append -file $reports/groute.log {global_route -end_incremental -allow_cong
 # The diodes, the jumpers and the splits move wires after the first repair. A correlator gate was left
 # driving 0.27 pF at 3.4 ns of slew, so slew, capacitance and setup are repaired once more.
 estimate_parasitics -global_routing
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 20 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -max_passes 50
 puts "buffer chains: [remove_buffer_chains] buffers removed"
 global_route -start_incremental

@@ -4,8 +4,68 @@ source flow/wire_rc.tcl
 set_dont_use $place_dont_use
 estimate_parasitics -placement
 
+# TIE SHARING
+# Global placement puts each tie cell beside its one load. Ties of one kind within 10 um of each other are
+# merged, up to 8 loads each, which saves about 2,000 cells and a third of the tie wire, mostly along the
+# SRAM pin edges where each mask pin and its self-test twin stand 1.4 um apart.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tie_reach [expr {10 * $dbu}]
+set merged_ties 0
+foreach {master port} [concat $tie_high $tie_low] {
+    set buckets [dict create]
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        lassign [$inst getLocation] x y
+        dict lappend buckets [expr {$x / $tie_reach}],[expr {$y / $tie_reach}] $inst
+        lappend ties [list $inst $x $y]
+    }
+    set merged [dict create]
+    foreach tie [lsort -integer -index 1 $ties] {
+        lassign $tie keep x y
+        if {[dict exists $merged $keep]} continue
+        set net [[$keep findITerm $port] getNet]
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        set column [expr {$x / $tie_reach}]
+        set row [expr {$y / $tie_reach}]
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key [expr {$column + $dx}],[expr {$row + $dy}]
+                if {![dict exists $buckets $key]} continue
+                foreach other [dict get $buckets $key] {
+                    if {$other eq $keep || [dict exists $merged $other]} continue
+                    lassign [$other getLocation] other_x other_y
+                    if {abs($other_x - $x) + abs($other_y - $y) > $tie_reach} continue
+                    set other_net [[$other findITerm $port] getNet]
+                    if {[llength [$other_net getBTerms]] > 0} continue
+                    set moved {}
+                    foreach iterm [$other_net getITerms] {
+                        if {[$iterm getInst] ne $other} {
+                            lappend moved $iterm
+                        }
+                    }
+                    if {$loads + [llength $moved] > 8} continue
+                    foreach iterm $moved {
+                        $iterm disconnect
+                        $iterm connect $net
+                    }
+                    incr loads [llength $moved]
+                    dict set merged $other 1
+                    odb::dbInst_destroy $other
+                    odb::dbNet_destroy $other_net
+                    incr merged_ties
+                }
+            }
+        }
+    }
+}
+puts "tie cells merged: $merged_ties"
+
 # ELECTRICAL REPAIR
-repair_design
+# Slew keeps a margin of 30%, mainly for the SRAM address and control pins, whose limit is 0.595 ns. Two
+# address nets repaired to the limit here and at global route read 0.610 ns after routing.
+repair_design -slew_margin 30
 source flow/fanout.tcl
 puts "fanout: [split_fanout_nets 8 sg13g2_buf_4] splits"
 global_connect

@@ -107,15 +107,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lassign [list $x $y] from_x from_y
     }
 
-    # The port leaves the tie cell that held it low before stitching.
+    # The port leaves the tie cell that held it low before stitching, and a tie cell left without a load goes.
     set output [$block findBTerm scan_out\[$chain\]]
     lassign [box_centre [$output getBBox]] x y
     set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
     if {$distance > $link_limit} {
         set previous [link_buffer $previous $from_x $from_y]
     }
+    set tied [$output getNet]
     $output disconnect
     $output connect $previous
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+        set tie [[lindex [$tied getITerms] 0] getInst]
+        if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $tied
+        }
+    }
     incr wire $distance
     lappend wire_lengths [expr {$wire / double($dbu)}]
 }

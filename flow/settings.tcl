@@ -105,6 +105,7 @@ set macro_places [list \
     u_desc0 $desc_x $north_y R0]
 # Density caps, in percent, of the north strip, of V1 and V2 outside the central channel and of ch1 and ch3
 set strip_density 30
+set strip_window 200.0
 set channel_density 20
 set facing_density 35
 
@@ -143,3 +144,25 @@ set scan_held_out {bist_mode$*}
 # wires out of ch3 into V1 overflowed by one or two a cell with half of Metal3 kept back, so Metal3 keeps
 # back 35%.
 set route_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+
+# EXTRACTION
+# The routed database is extracted as sign-off extracts it: the kit's pattern rules, which hold one nominal
+# corner, with the cut resistances that sign-off's parasitics step sets, and capacitance scaled by 1.12 at the
+# slow corner and 0.88 at the fast one. The flow's own extraction then gives sign-off's slack.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set extraction_cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set extraction_scale {slow 1.12 fast 0.88}
+
+# ECO
+# Rounds of repair, each followed by an incremental route and a new extraction, until the design is clean.
+set eco_rounds 2
+set eco_hold_margin 0.03
+set eco_setup_margin 0.05
+set eco_slew_margin 15
+set eco_cap_margin 15
+
+# SIZE
+# Placed cells of the routed design at CORR_WIDTH 10, derived in the plan from the synthesized netlist and the
+# cells that the flow adds.
+set planned_cells 48300
+set planned_cells_tolerance 1000
