@@ -109,27 +109,21 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(OPENROAD) -log $(BUILD)/logs/route.log flow/detail_route.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
-# Repairs the routed database on the parasitics of a sign-off run of it, after a first make signoff. Its last
-# run added clock buffers that were left unrouted and lost setup (runs/route_fourth.rst), so the views are
-# taken from the routed database unless FINAL_STAGE=eco is given:
-#   cp -r build/signoff/bistre_mcc/parasitics build/eco_parasitics
-#   make signoff FINAL_STAGE=eco ECO_PARASITICS=build/eco_parasitics
-ECO_PARASITICS ?= build/signoff/bistre_mcc/parasitics
-export ECO_PARASITICS
-
+# Rounds of repair on the routed database, each on an extraction made as sign-off makes it, with unchanged
+# cells locked and the touched nets routed again. The views come from its database.
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/fanout.tcl flow/clock_trunk.tcl $(wildcard $(ECO_PARASITICS)/*.spef))
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl
 
 # FINAL DATABASE, NETLIST AND GDS
-# FINAL_STAGE=eco takes the views from the ECO's database instead of the routed one.
-FINAL_STAGE ?= route
+# FINAL_STAGE=route takes the views from the routed database, without the ECO.
+FINAL_STAGE ?= eco
 export FINAL_STAGE
 
 $(BUILD)/final.stamp: $(BUILD)/$(FINAL_STAGE).odb FORCE
-	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/final.tcl flow/stream.py)
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/final.tcl flow/extract.tcl flow/stream.py)
 
 $(BUILD)/final.gds: $(BUILD)/final.stamp
 	$(OPENROAD) -log $(BUILD)/logs/final.log flow/final.tcl
@@ -149,7 +143,7 @@ views: $(BUILD)/final.gds
 	done; done
 	cp $(BUILD)/final.gds $(BUILD)/views/$(TOP).gds
 	cp $(BUILD)/final.v $(BUILD)/views/$(TOP).v
-	cp $(BUILD)/final.spef $(BUILD)/views/$(TOP).spef
+	for corner in $(VIEW_CORNERS); do cp $(BUILD)/final.$$corner.spef $(BUILD)/views/$(TOP).$$corner.spef; done
 
 # SIGN-OFF
 # The grid's feed points for the drop analysis are written into the sign-off configuration.

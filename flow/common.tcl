@@ -187,3 +187,29 @@ proc set_route_adjustments {} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 }
+
+# EXTRACTION
+# Writes the nominal SPEF of the loaded database to path, as flow/extract.tcl makes it in a session of its
+# own, and reads it back for each corner with that corner's capacitance scale.
+proc extract_routed {path} {
+    global extraction_scale build
+    set database [file rootname $path].odb
+    write_db $database
+    exec env EXTRACT_DB=$database EXTRACT_SPEF=$path openroad -no_init -no_splash -exit \
+        -threads $::env(THREADS) -log [file rootname $path].log flow/extract.tcl > /dev/null
+    file delete $database
+
+    set channel [open $path]
+    set nominal [read $channel]
+    close $channel
+    dict for {corner scale} $extraction_scale {
+        set scaled [file rootname $path].$corner.spef
+        if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" text]} {
+            error "$path has no capacitance unit of 1 PF"
+        }
+        set channel [open $scaled w]
+        puts -nonewline $channel $text
+        close $channel
+        read_spef -corner $corner $scaled
+    }
+}

@@ -8,161 +8,354 @@ set_dont_use $place_dont_use
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $build/eco
+source flow/clock_trunk.tcl
+source flow/fanout.tcl
 
-# PARASITICS
-# The repair reads the parasitics of a sign-off run on this routed design, because the flow's own extraction
-# read the slow corner's wires about 12% light. New wires get the fitted estimate.
-set parasitics $::env(ECO_PARASITICS)
-foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
-    if {![file exists $parasitics/$file]} {
-        error "no sign-off parasitics at $parasitics/$file"
+# STATE
+proc violations {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set text [sta::redirect_string_end]
+    return [regexp -all -line {\(VIOLATED\)\s*$} $text]
+}
+
+# The timer counts antenna diodes as fanout and sign-off does not, so a driver counts here only if it has
+# more than 8 loads besides its diodes.
+proc fanout_violations {} {
+    sta::redirect_string_begin
+    report_check_types -max_fanout -violators
+    set text [sta::redirect_string_end]
+    set count 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+\d+\s+\d+.*\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1} {
+            error "fanout report names $name, which is not one pin"
+        }
+        set loads 0
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} {
+                incr loads
+            }
+        }
+        if {$loads > 8} {
+            incr count
+        }
     }
-    read_spef -corner $corner $parasitics/$file
+    return $count
 }
-set channel [open $reports/eco.before.rpt w]
-foreach corner {slow fast} {
-    puts $channel [format "%-6s setup %8.3f ns   tns %10.3f ns   hold %8.3f ns" $corner \
-        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-close $channel
 
-# Each cell's master and place before the repair, to find the nets whose pins change.
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+proc eco_state {} {
+    set state [dict create]
+    foreach corner {slow fast} {
+        dict set state setup_$corner [worst_slack -max -corner $corner]
+        dict set state tns_$corner [total_negative_slack -max -corner $corner]
+        dict set state hold_$corner [worst_slack -min -corner $corner]
+    }
+    dict set state slew [violations -max_slew]
+    dict set state capacitance [violations -max_capacitance]
+    dict set state fanout [fanout_violations]
+    return $state
+}
+
+proc write_state {channel label state} {
+    puts $channel [format "%-8s setup slow %7.3f  tns slow %9.3f  setup fast %7.3f  hold slow %7.3f  hold fast %7.3f  slew %d  capacitance %d  fanout %d" \
+        $label [dict get $state setup_slow] [dict get $state tns_slow] [dict get $state setup_fast] \
+        [dict get $state hold_slow] [dict get $state hold_fast] [dict get $state slew] \
+        [dict get $state capacitance] [dict get $state fanout]]
+}
+
+proc is_clean {state} {
+    global eco_hold_margin
+    expr {[dict get $state setup_slow] >= 0 && [dict get $state setup_fast] >= 0
+        && [dict get $state hold_slow] >= $eco_hold_margin / 2 && [dict get $state hold_fast] >= $eco_hold_margin / 2
+        && [dict get $state slew] == 0 && [dict get $state capacitance] == 0 && [dict get $state fanout] == 0}
+}
+
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $places
 }
 
 # CLOCK LEAVES
-# A few registers in the far ends of the north strip hang on a tap 800 um away and see up to 173 ps of clock
-# slew. Each net that clocks only registers and whose driver stands more than 700 um from them gets a
-# buffer at the register nearest their centre. A clock net with more than 8 loads gets its loads split.
-source flow/clock_trunk.tcl
-set clock_reach [expr {700 * [$block getDbUnitsPerMicron]}]
-set clock_buffers 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set sinks {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
+# A clock net that clocks only registers, from a driver more than 700 um away, gets a buffer at the register
+# nearest their centre once a register's clock slew passes 0.15 ns at the slow corner, about 0.13 ns at the
+# typical corner where the limit of 0.15 ns holds. A clock net with more than 8 loads has its loads split.
+proc clock_leaves {} {
+    global block dbu
+    set reach [expr {700 * $dbu}]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+            lappend loads $iterm
+            if {[[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
+                lappend sinks [list $iterm {*}[iterm_centre $iterm]]
+            }
+        }
+        if {$driver eq ""} continue
+        if {[llength $loads] > 8} {
+            set ::clock_splits 0
+            while {[$block findInst clock_split_$::clock_splits] ne "NULL"} {
+                incr ::clock_splits
+            }
+            incr added [split_fanout [list $net] 8 sg13g2_buf_8]
             continue
         }
-        lappend loads $iterm
-        if {[[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]} {
-            lappend sinks [list $iterm {*}[iterm_centre $iterm]]
+        if {[llength $sinks] == 0 || [llength $sinks] != [llength $loads]} continue
+        lassign [cluster_centre $sinks] x y
+        lassign [iterm_centre $driver] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+        set slew 0
+        foreach sink $sinks {
+            set slew [expr {max($slew, [get_property [sta_pin [lindex $sink 0]] slew_max])}]
         }
-    }
-    if {$driver eq ""} continue
-    if {[llength $loads] > 8} {
-        set ::clock_splits 0
-        while {[$block findInst clock_split_$::clock_splits] ne "NULL" || [$block findInst clock_split_eco_$::clock_splits] ne "NULL"} {
-            incr ::clock_splits
+        if {$slew <= 0.15} continue
+        set nearest [lindex $sinks 0]
+        foreach sink $sinks {
+            if {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y) < abs([lindex $nearest 1] - $x) + abs([lindex $nearest 2] - $y)} {
+                set nearest $sink
+            }
         }
-        lassign [iterm_centre $driver] x y
-        set split [clock_buffer sg13g2_buf_8 clock_split_eco_$::clock_splits $x $y $net]
-        foreach iterm [lrange $loads 7 end] {
-            move_load $iterm [[$split findITerm X] getNet]
+        set index 0
+        while {[$block findInst clock_leaf_eco_$index] ne "NULL"} {
+            incr index
         }
-        incr clock_buffers
-        continue
-    }
-    if {[llength $sinks] == 0 || [llength $sinks] != [llength $loads]} continue
-    lassign [cluster_centre $sinks] x y
-    lassign [iterm_centre $driver] driver_x driver_y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $clock_reach} continue
-    set nearest [lindex $sinks 0]
-    foreach sink $sinks {
-        if {abs([lindex $sink 1] - $x) + abs([lindex $sink 2] - $y) < abs([lindex $nearest 1] - $x) + abs([lindex $nearest 2] - $y)} {
-            set nearest $sink
+        set leaf [clock_buffer sg13g2_buf_4 clock_leaf_eco_$index [lindex $nearest 1] [lindex $nearest 2] $net]
+        foreach sink $sinks {
+            move_load [lindex $sink 0] [[$leaf findITerm X] getNet]
         }
+        incr added
     }
-    set leaf [clock_buffer sg13g2_buf_4 clock_leaf_eco_$clock_buffers [lindex $nearest 1] [lindex $nearest 2] $net]
-    foreach sink $sinks {
-        move_load [lindex $sink 0] [[$leaf findITerm X] getNet]
-    }
-    incr clock_buffers
+    return $added
 }
-puts "eco: $clock_buffers clock buffers added"
 
-# REPAIR
-remove_fillers
-set_routing_layers -signal $signal_layers -clock Metal2-Metal5
-set_route_adjustments
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -max_passes 100 -skip_buffer_removal
-source flow/fanout.tcl
-puts "buffer chains: [remove_buffer_chains] buffers removed"
-repair_timing -hold -hold_margin 0.05
-
-# Cells that kept their master are locked while the new and resized ones are legalized, because every moved
-# neighbour loses its wires too.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose -report_file_name $reports/eco.check_placement.rpt
-
-# Nets of new, resized or moved cells lose their wires and are routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion
-global_connect
-
-# ROUTE, ANTENNAS AND FILL
-# Rerouted long nets can break the antenna rules again, so diodes and another route follow, three rounds at
-# most. The diodes are placed inside an incremental global route, because the router refused guides that a
-# plain repair had left congested (DRT-0352).
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-global_connect
-detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
-for {set round 1} {$round <= 3} {incr round} {
-    if {![check_antennas -report_file $reports/eco.antennas.$round.rpt]} break
-    remove_fillers
-    global_route -start_incremental
-    repair_antennas sg13g2_antennanp -ratio_margin 30
-    detailed_placement
+# LEGALIZATION
+# Unchanged cells are locked while the new and resized ones are legalized, except within a few microns of a
+# changed cell, because a resized cell among locked neighbours was otherwise carried hundreds of microns off.
+proc legalize_changes {before reach} {
+    global block dbu
+    set margin [expr {round($reach * $dbu)}]
+    set changed {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists $before [$inst getName]]} continue
-        set net [[$inst findITerm A] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            set box [$inst getBBox]
+            lappend changed [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
         }
     }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before [$inst getName]]} continue
+        if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+        set box [$inst getBBox]
+        set near 0
+        foreach zone $changed {
+            lassign $zone x1 y1 x2 y2
+            if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set placed [cell_places]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst [$block getInsts] {
+        if {[regexp {^clock_} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+
+    set farthest 0
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name]} continue
+        lassign [lindex [dict get $placed $name] 1] x y
+        lassign [$inst getLocation] new_x new_y
+        set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+        if {$distance > 0} {
+            incr moved
+            set farthest [expr {max($farthest, $distance)}]
+        }
+    }
+    return [list [llength $changed] $moved $farthest]
+}
+
+# DIODES
+# The timer counts antenna diodes as loads, and repair_design then splits nets whose other loads are within the
+# fanout limit. The first ECO put a size-1 buffer on a rotator register with 5 loads and 4 diodes, which cost
+# 0.66 ns. So the diodes leave their nets while the repair runs, and each returns to the net of the pin that
+# it stands beside.
+proc detach_diodes {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+        set diode [$inst findITerm A]
+        set net [$diode getNet]
+        if {$net eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        set nearest ""
+        set distance ""
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $diode || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+            lassign [[$iterm getInst] getLocation] pin_x pin_y
+            set here [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$distance eq "" || $here < $distance} {
+                set distance $here
+                set nearest [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            }
+        }
+        lappend detached [list [$inst getName] [$net getName] $nearest]
+        $diode disconnect
+    }
+    return $detached
+}
+
+proc attach_diodes {detached} {
+    set block [ord::get_db_block]
+    foreach entry $detached {
+        lassign $entry name net_name nearest
+        set net NULL
+        if {$nearest ne ""} {
+            set inst [$block findInst [lindex $nearest 0]]
+            if {$inst ne "NULL"} {
+                set net [[$inst findITerm [lindex $nearest 1]] getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            set net [$block findNet $net_name]
+        }
+        if {$net eq "NULL"} {
+            error "antenna diode $name has lost its net $net_name"
+        }
+        [[$block findInst $name] findITerm A] connect $net
+    }
+}
+
+# REPAIR ROUND
+# Every edit, the clock buffers included, is made inside the incremental global route, and every net whose
+# pins changed or moved loses its wires before the route ends.
+proc repair_round {round} {
+    global block reports eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin signal_layers
+    set before [cell_places]
+    remove_fillers
+    set_routing_layers -signal $signal_layers -clock Metal2-Metal5
+    set_route_adjustments
+    global_route -start_incremental
+
+    puts "eco round $round: [clock_leaves] clock buffers added"
+    set detached [detach_diodes]
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    attach_diodes $detached
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 100 -skip_buffer_removal
+    puts "eco round $round: [remove_buffer_chains] chained buffers removed"
+    repair_timing -hold -hold_margin $eco_hold_margin
+
+    lassign [legalize_changes $before 5.0] changed moved farthest
+    puts [format "eco round %d: %d cells new or resized, %d cells moved, farthest %.1f um" $round $changed $moved $farthest]
+    check_placement -verbose -report_file_name $reports/eco.check_placement.rpt
+
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco round $round: [dict size $touched] nets to route again"
     global_route -end_incremental -allow_congestion
+    global_connect
+
+    # Rerouted long nets can break the antenna rules again, so diodes and another route follow, three
+    # rounds at most. The diodes are placed inside an incremental global route, because the router
+    # refused guides that a plain repair had left congested (DRT-0352).
+    set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+    for {set antenna_round 1} {$antenna_round <= 3} {incr antenna_round} {
+        if {![check_antennas -report_file $reports/eco.antennas.$round.$antenna_round.rpt]} break
+        set placed [cell_places]
+        remove_fillers
+        global_route -start_incremental
+        repair_antennas sg13g2_antennanp -ratio_margin 30
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists $placed [$inst getName]]} continue
+            set net [[$inst findITerm A] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental -allow_congestion
+        filler_placement $fill_cells
+        global_connect
+        detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+    }
 }
+
+# ROUNDS
+# Each round starts from an extraction of the routed database as sign-off makes it, so the repair sees
+# sign-off's slack. Nets that a round creates have no parasitics until the next extraction, which is why
+# the rounds repeat.
+set channel [open $reports/eco.rounds.rpt w]
+extract_routed $build/eco/round0.spef
+set state [eco_state]
+write_state $channel before $state
+flush $channel
+report_checks -scenes [get_scenes slow] -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+    -digits 3 > $reports/eco.before.setup.rpt
+report_checks -scenes [get_scenes fast] -path_delay min -group_path_count 5 -fields {slew cap} \
+    -digits 3 > $reports/eco.before.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco.before.electrical.rpt
+for {set round 1} {$round <= $eco_rounds && ![is_clean $state]} {incr round} {
+    repair_round $round
+    extract_routed $build/eco/round$round.spef
+    set state [eco_state]
+    write_state $channel "round $round" $state
+    flush $channel
+}
+close $channel
+
+# REPORTS
+report_checks -scenes [get_scenes slow] -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+    -digits 3 > $reports/eco.setup.rpt
+report_checks -scenes [get_scenes fast] -path_delay min -group_path_count 5 -fields {slew cap} \
+    -digits 3 > $reports/eco.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco.electrical.rpt
 check_antennas -report_file $reports/eco.antennas.rpt
 
 save_stage eco

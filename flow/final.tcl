@@ -15,14 +15,7 @@ write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_power.v
 
 # REPORTS
-# Extracted with the platform's rules, which hold one process corner. The timer takes the parasitics only from
-# a SPEF read back for each corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/final.spef
-}
+extract_routed $build/final.spef
 set channel [open $reports/final.slack.rpt w]
 foreach corner {slow fast} {
     puts $channel [format "%-6s setup %8.3f ns   tns %10.3f ns   hold %8.3f ns" $corner \

@@ -21,7 +21,7 @@ read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner $corner $build/final.spef
+read_spef -corner $corner $build/final.$corner.spef
 
 write_timing_model -scene $corner -library_name ${top}_${mode}_$corner -cell_name $top $views/${top}_${mode}_$corner.lib
 write_sdc -no_timestamp $views/$top.$mode.sdc
