@@ -6,7 +6,8 @@ FLOORPLAN_CHECK := openroad -exit -no_init -no_splash -threads 4 tests/floorplan
 .PHONY: check_floorplan check_four_state check_four_state_netlist
 
 # FLOORPLAN AND SCAN TARGETS
-# The first run turns one macro through a settings override and must fail on its orientation.
+# The first run turns one macro through a settings override and must fail on its orientation. The second
+# plans the specification's first estimate of 30,000 cells and must fail on the size.
 check_floorplan:
 	@mkdir -p $(CHECKS_BUILD)
 	@echo "check_floorplan: expecting a failure with tests/cases/floorplan_bad_orientation.tcl"
@@ -14,6 +15,11 @@ check_floorplan:
 		$(FLOORPLAN_CHECK) > $(CHECKS_BUILD)/floorplan_bad_orientation.log 2>&1
 	@grep '^FAIL macro orientation: u_corr0_1 is MX in macro_places' $(CHECKS_BUILD)/floorplan_bad_orientation.log \
 		|| { echo "not the expected failure:"; grep '^FAIL' $(CHECKS_BUILD)/floorplan_bad_orientation.log; exit 1; }
+	@echo "check_floorplan: expecting a failure with tests/cases/floorplan_small_plan.tcl"
+	@! PLACED_DB=$(PLACED_DB) SETTINGS_OVERRIDE=tests/cases/floorplan_small_plan.tcl \
+		$(FLOORPLAN_CHECK) > $(CHECKS_BUILD)/floorplan_small_plan.log 2>&1
+	@grep '^FAIL size: .* planned 30000' $(CHECKS_BUILD)/floorplan_small_plan.log \
+		|| { echo "not the expected failure:"; grep '^FAIL' $(CHECKS_BUILD)/floorplan_small_plan.log; exit 1; }
 	PLACED_DB=$(PLACED_DB) $(FLOORPLAN_CHECK)
 
 # FOUR-STATE SIMULATION

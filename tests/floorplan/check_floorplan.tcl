@@ -270,6 +270,34 @@ check "north strip" {
     }
 }
 
+# SIZE
+# The planned count holds for the routed design. Before routing the placed cells must not already exceed it.
+check size {
+    set cells 0
+    foreach inst [$block getInsts] {
+        set type [[$inst getMaster] getType]
+        if {$type ni {BLOCK CORE_SPACER}} {
+            incr cells
+        }
+    }
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    set planned [setting planned_cells]
+    set tolerance [setting planned_cells_tolerance]
+    if {$routed} {
+        list [expr {abs($cells - $planned) <= $tolerance}] \
+            [format "%d cells placed and routed, planned %d within %d" $cells $planned $tolerance]
+    } else {
+        list [expr {$cells <= $planned + $tolerance}] \
+            [format "%d cells placed before routing, at most the planned %d and %d more" $cells $planned $tolerance]
+    }
+}
+
 # PINS
 proc pin_edge {box} {
     global die
