@@ -3,7 +3,7 @@ Bistre-MCC implementation plan
 
 Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound receive ASIC. The probe fires diverging waves in triangles of sixteen slots, eight tilts ascending and the same eight descending, and the beamformer delivers each 512-pixel zone as sixteen low-resolution IQ images. We estimate the Doppler phase of every pixel from the pairs of images that share a tilt, turn each image back to the triangle's center by that phase, and sum the sixteen into one pixel for the frame packer.
 
-The block is one level, ``bistre_mcc``, on one clock ``clk`` of 88 MHz (11.36 ns) in IHP SG13G2, implemented flat. It holds ten SRAM macros and about 30,000 standard cells. Revision A is built from RTL to GDS by the flow in ``flow/``. Revision B is the same netlist on a shorter outline, made by a script on revision A's routed database.
+The block is one level, ``bistre_mcc``, on one clock ``clk`` of 88 MHz (11.36 ns) in IHP SG13G2, implemented flat. It holds ten SRAM macros and about 48,300 standard cells as placed, against the specification's estimate of about 30,000. Revision A is built from RTL to GDS by the flow in ``flow/``. Revision B is the same netlist on a shorter outline, made by a script on revision A's routed database.
 
 The ports, registers and arithmetic are specified in the interface note. This plan covers how the design is built and why its sizes and margins are what they are.
 
@@ -108,16 +108,87 @@ Timing budget
 At the slow corner (1.08 V, 125 C) with 5% OCV and 0.34 ns of setup uncertainty, the period leaves 11.02 ns.
 
 - **SRAM read.** The 2048x64 macro's clock-to-output is 9.0 to 9.3 ns, 9.75 ns with the late derate at the largest load, which leaves about 1.27 ns for wire and setup. No logic sits between ``A_DOUT`` and its register, and each read flop is placed within 100 um of its pin, as a row along the macro's edge.
-- **SRAM input hold.** The data pins need 1.05 ns of hold at the slow corner and 0.41 ns at the fast one, the address 0.85 and 0.34 ns. The macro clock pins are clocked about 0.3 ns earlier than the registers that drive them, which also helps the read path. That leaves about 0.55 ns of hold delay per live macro input at the slow corner, roughly one delay cell for each of about 1,300 inputs.
+- **SRAM input hold.** The data pins need 1.05 ns of hold at the slow corner and 0.41 ns at the fast one, the address 0.85 and 0.34 ns. The macro clock pins are clocked about 0.2 ns earlier than the registers that drive them, which also helps the read path. A lead of 0.3 ns put the correlation macros 0.675 ns before the latest register in the fourth routed pass, past the skew window that counts every sink, while the banks' worst read slack there was 0.78 ns and the correlation macros' 3.26 ns, so the lead was cut to 0.2 ns. That leaves about 0.55 ns of hold delay per live macro input at the slow corner, roughly one delay cell for each of about 1,300 inputs.
 - **Ports.** Registered at the pins. The west inputs get 6.5 ns inside the block (4.5 ns outside) and the east outputs 5.3 ns (5.7 ns outside), both counted from the mean clock arrival at the port registers, so those registers must sit near the mean insertion.
 - **Clock.** Insertion at most 3.0 ns at every sink, SRAM clock pins included, and skew within 0.6 ns, the deliberate SRAM offset included. We plan for 2.6 ns and 0.5 ns.
+- **Repair after routing.** Global route estimates the wires, and on the SRAM data inputs its hold figure missed by more than the 0.12 ns margin that it keeps. On ``beat_data[18]`` to ``u_asc1`` ``A_DIN[18]`` in the fourth routed pass it read +0.181 ns at the fast corner where the extraction read 0.000 ns: it put 0.186 pF on the register's output net against 0.116 pF extracted, and the clock 0.19 ns later at the register and 0.14 ns later at the macro. So the last stage repairs the routed database on an extraction made as sign-off makes it (the kit's pattern rules, its cut resistances, and capacitance times 1.12 at the slow corner and 0.88 at the fast one), which gave exactly sign-off's figures on that pass. Its hold margin is 0.03 ns, since only the nets that the repair itself reroutes can move after it, and it repeats until the extraction shows no miss, two rounds at most.
 
 Sizing
 ------
 
-The plan started from 0.57 mm2 of cells: about 4,500 scan flops at 64 um2, 24,200 other cells at 11 um2 and 1,300 hold cells. The first synthesis of the full RTL replaced those figures.
+The specification estimated about 30,000 standard cells as placed. The fourth routed pass placed 50,413 at ``CORR_WIDTH`` 10 (run ``signoff_fourth``), so we plan the size from the synthesized units and from the cells that the flow adds, counted in that pass's routed database. The measurements are recorded in the run record "Size by unit and by flow step".
 
-``CORR_WIDTH`` sets the correlator's eight multipliers and nothing that changes the throughput. Synthesis gave 33,251 cells at width 10, 35,558 at 12 and 39,081 at 16, all above the planned 30,000, so we build at width 10, the nearest. The rotators (about 8,500 cells each) and the phase estimator (about 4,500) are larger than the plan assumed. The run record "Synthesis cell count against CORR_WIDTH" has the figures.
+Operand width
+~~~~~~~~~~~~~
+
+``CORR_WIDTH`` sets the correlator's eight multipliers and nothing that changes the throughput. The frozen RTL synthesizes to 36,491 cells at width 10 (sign-off's ``synth_cells``), 38,930 at 12 and 43,297 at 16 (run ``size_flat``). We build at width 10, the narrowest accepted.
+
+Cells per unit
+~~~~~~~~~~~~~~
+
+Each unit was synthesized by the flow's script with the hierarchy kept (run ``size_units``), without macros and ties. A row counts every instance of the unit.
+
+==========================================  =========  ===========  ===========  ================  ===========
+Unit                                        Instances  Cells at 10  Flops at 10  Area at 10 (um2)  Cells at 12
+==========================================  =========  ===========  ===========  ================  ===========
+Rotators                                    2          18,096       1,050        210,186           18,378
+Correlator                                  1          8,064        1,214        123,604           10,807
+Phase estimator                             1          4,436        376          53,945            4,436
+Drain                                       1          2,162        173          27,234            2,162
+Configuration                               1          1,294        544          33,053            1,294
+Output                                      1          1,181        245          19,594            1,181
+Accumulator                                 1          891          89           11,355            891
+Input                                       1          386          174          11,062            386
+BIST                                        1          195          45           3,538             195
+Mode register and reset synchronizer        2          18           6            408               18
+Bank and correlation memory wrappers        10         1,540        458          31,280            1,540
+Clock gate wrappers and top-level logic     12         133          0            1,420             133
+Total                                                  38,396       4,374        526,680           41,421
+==========================================  =========  ===========  ===========  ================  ===========
+
+The rotators and the correlator hold 68% of the logic. Mapped one module at a time, the units come to 5.2% more cells than the flat netlist, mostly two-input NAND gates and drive-2 sizes. The flat netlist is what is placed, so the plan starts from it.
+
+Cells added by the flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================================  ========================  ========  ===========
+Kind (instance names)                                           Added at                  Cells     Area (um2)
+==============================================================  ========================  ========  ===========
+Synthesized cells, flops swapped for scan flops                 synthesis, floorplan      36,489    576,640
+Tie cells, one per tied input                                   global placement          5,707     41,419
+Electrical repair after placement (``place*``)                  placement                 3,258     26,790
+Scan-enable tree and fanout repair (``fanout*``)                scan stitching            823       5,989
+Other repair (``wire*``, ``rebuffer*`` and more)                placement, global route   655       13,000
+Clock tree (``clock_*``, ``clkbuf_*``, ``clkload*``)            clock tree                2,095     40,252
+Hold buffers (``hold*``)                                        clock tree, global route  810       13,140
+Scan link buffers                                               scan stitching            268       1,954
+Port buffers                                                    global placement          111       1,611
+Antenna diodes                                                  routing                   197       1,072
+Placed in ``signoff_fourth``                                                              50,413    721,868
+==============================================================  ========================  ========  ===========
+
+Tie cells
+~~~~~~~~~
+
+The netlist has 5,707 tied inputs: 3,993 flop reset pins (every flop of the kit has one, tied high where the function has no reset), 1,704 SRAM pins (write masks, ``*_DLY``, the two-port macros' unused port-B data and enables), 2 flop data inputs and 8 scan outputs that are tied low until the chains are stitched. Global placement gives each its own tie cell, and these nets are not free: every one is routed on Metal2 or above, 1,773 reach Metal3, and together they hold 83 mm of wire. The SRAM ones are the longest (17.5 um at the median), because the rows keep 10 um from a macro's pin edge, and each write-mask pin and its self-test twin, 1.4 um apart, took a route of its own through the pin-access area that the read and write buses need.
+
+So placement merges tie cells of the same kind that lie within 10 um of each other, up to 8 loads a tie (the Liberty fanout limit). On the fourth pass's placement this was estimated to save 2,092 cells, 15,183 um2 (2.1% of the cell area) and about 40% of the tie wire, and the scan stitching removes the tie cells that the scan outputs leave without a load.
+
+Planned size
+~~~~~~~~~~~~
+
+We plan 48,300 placed cells at width 10, within 1,000 either way:
+
+- 40,146 cells follow from the netlist and the ports: 36,489 synthesized cells, about 3,546 shared tie cells and 111 port buffers.
+- 5,327 cells came out the same to within one cell in the third and fourth routed passes (``signoff_third``, 50,161 cells, and ``signoff_fourth``): the repair after placement, the scan-enable tree and the tree builder's own buffers and dummy loads.
+- 2,779 cells follow the flow's settings: hold buffers, our clock buffers and pads, later repair, scan links, splits and diodes. They grew by 252 from the third to the fourth pass, 227 of them hold buffers, when the hold margin at global route went from 0.05 to 0.12 ns.
+
+The tolerance covers hold repair using its whole budget of 1,300 delay cells together with one more change of the size seen between the two passes, and it stays below the step of one bit of ``CORR_WIDTH`` (about 1,450 placed cells). At width 12 we expect about 51,100 placed cells, an estimate without a layout. The floorplan check compares the routed database with this figure.
+
+The first estimate had the flops right (about 4,500 against 4,374) but gave the rest of the logic 24,200 cells, where the two rotators alone take 18,096 and the phase estimator 4,436. It also left out every cell that the flow adds apart from 1,300 hold cells: the tie cells, the clock tree and the repair and scan buffers.
+
+Outline
+~~~~~~~
 
 The outline follows from the cell area of the routed design:
 
@@ -128,6 +199,20 @@ The outline follows from the cell area of the routed design:
 - the clock tree, the fanout splits and timing repair add 64,000 um2 beyond those (run ``groute_nowire``)
 
 That is 0.703 mm2 of cells, so 50% utilization needs 1.405 mm2 of free area. With 2.544 mm2 of macros (4 x 0.4916 + 6 x 0.0963) the core is 3.949 mm2, or 2,513.76 by 1,572.48 um at 1.6 to 1, snapped to the 0.48 um site and the 3.78 um row. The die adds 9.60 um west and east and 7.56 um south and north. ``flow/settings.tcl`` holds this as a computation, so a new synthesis figure moves the outline and every macro origin with it. The second routed pass was built on an outline sized from the first synthesis (0.606 mm2 of cells), and its 0.705 mm2 of cells filled 58.3% of the free area. Before the clock tree exists, the floorplan check adds the allowance for hold cells, the tree and repair (0.085 mm2) to the placed cells, so that the utilization target of 47% to 53% is judged against the routed design at every stage.
+
+The fourth routed pass placed 721,868 um2 of cells (``signoff_fourth``), 2.7% more than the allowance, and filled 51.2% of the free area:
+
+=======================================================  ==================  ==================
+Part                                                     Allowance (um2)     Routed (um2)
+=======================================================  ==================  ==================
+Synthesized cells with scan flops                        576,011             576,640
+Tie cells                                                41,405              41,419
+Hold cells                                               21,228              13,140
+Clock tree, repair, scan links, port buffers, diodes     64,000              90,669
+Total                                                    702,645             721,868
+=======================================================  ==================  ==================
+
+The hold cells took 8,088 um2 less than allowed and the clock tree and repair 26,669 um2 more. Shared tie cells take about 15,000 um2 off the routed figure, which leaves the outline unchanged, since the outline is locked at the RTL freeze.
 
 Floorplan
 ---------
@@ -171,7 +256,7 @@ Floorplan
 
 The correlator sits at the west end of the central channel, next to the ``asc`` read registers, the input and the correlation macros. The rotators sit near V2 between the ``asc`` and ``desc`` read registers, and the output unit at the east mouth. West pins sit in the central channel's mouth, east pins likewise, south pins at V2 and north pins above V1 and V2.
 
-Of the free area, the central channel with V1 and V2 holds about three quarters, ch1 and ch3 an eighth and the strip a tenth. V1 and V2 are the only vertical routes past the macros, to ch1, ch3 and the south pins. Filled to the channel's density, they held about 8,600 cells, much of it logic that talks to the central channel, and the global route overflowed on the vertical layers there. So above and below the central channel their placement density is capped at 20%, like the strip's at 30%. The placer also drew the correlator's datapath into ch1 and ch3, next to the correlation macros' pins, and its operands from the central channel then filled every layer over those macros. ch1 and ch3 are capped at 35%, so that mainly the macros' own registers and tie cells stay there, and the logic sits in the central channel at about 68%. The nets between ch1 and the central channel still pass through V1, which takes 70% of the width left by the macros. The global route keeps back 45% of Metal2, for the detailed router's pin access, 35% of Metal3 and 15% of Metal4 and Metal5.
+Of the free area, the central channel with V1 and V2 holds about three quarters, ch1 and ch3 an eighth and the strip a tenth. V1 and V2 are the only vertical routes past the macros, to ch1, ch3 and the south pins. Filled to the channel's density, they held about 8,600 cells, much of it logic that talks to the central channel, and the global route overflowed on the vertical layers there. So above and below the central channel their placement density is capped at 20%, like the strip's at 30%. Only the strip's parts above V1 and V2, up to 200 um to either side, are open to cells. Its far ends lie 600 um and more from the logic that they would serve, and in the fourth routed pass 359 cells there had nets longer than 300 um and three registers saw 173 ps of clock slew from their tap at the top of V2. The placer also drew the correlator's datapath into ch1 and ch3, next to the correlation macros' pins, and its operands from the central channel then filled every layer over those macros. ch1 and ch3 are capped at 35%, so that mainly the macros' own registers and tie cells stay there, and the logic sits in the central channel at about 68%. The nets between ch1 and the central channel still pass through V1, which takes 70% of the width left by the macros. The global route keeps back 45% of Metal2, for the detailed router's pin access, 35% of Metal3 and 15% of Metal4 and Metal5.
 
 The macro origins are derived from the outline and snapped to the site and row grid, so they differ from the first estimate by up to 5 um:
 
@@ -195,7 +280,7 @@ Positions are relative to the core's lower left corner. V1 is 169.33 um wide, V2
 Clock, reset and test
 ---------------------
 
-- One clock tree from the south pin up V2 to a spine along the central channel, with branches down and up V1 to ch1 and ch3. Trunk buffers are placed by script and kept out of the north strip. The SRAM clock pins hang off the trunk earlier than the register leaves.
+- One clock tree from the south pin up V2 to a spine along the central channel, with branches down and up V1 to ch1 and ch3. Trunk buffers are placed by script and kept out of the north strip. The SRAM clock pins hang off the trunk earlier than the register leaves. Once the tree is balanced its cells are fixed in place, so that later legalization moves none of them into the strip.
 - Clock gates for the correlator, the phase estimator, the drain path, the BIST controller and the configuration registers. Macro clocks are never gated.
 - Full scan with eight chains stitched by location after placement. No chain ends on a synchronizer stage. The mode register is the one flop held off the chains: its scan input is its own output and its load is blocked in scan mode, because on a chain the first shift edge moved every memory's BIST enable one edge after a self-test write, which the memories forbid (gate-level run of the second routed pass).
 - ``rst_n`` is synchronized on both edges, so the neighbours never see an unclocked change of ``bf_ready`` or ``fp_valid``. The clock must run during reset.
@@ -225,11 +310,11 @@ The static drop limit is 36 mV (3% of 1.2 V) on each rail. A hand estimate from 
 Revision B
 ----------
 
-Revision B gives up the north strip, a full-width band holding a tenth of revision A's free area, so that the channel-data buffer to the north can grow. In revision A the strip carries a partial placement blockage that caps its density at 30%, so it holds about 5% of the cells and no clock trunk buffer. The script works on revision A's routed database:
+Revision B gives up the north strip, a full-width band holding a tenth of revision A's free area, so that the channel-data buffer to the north can grow. In revision A the strip carries a partial placement blockage that caps its density at 30%, and only its parts above V1 and V2 take cells, so it holds about 1% of the cells and no clock cell. The script works on revision A's routed database:
 
 - the die's north edge moves down by the strip's height and the strip's rows are removed;
 - the strip's cells are placed into the remaining free area by quadratic placement against their fixed neighbours, then legalized by least-displacement row placement;
 - macros and clock buffers outside the strip stay where they are, west, east and south pins keep their places, and north pins move down in order;
 - timing is repaired by resizing and buffering, and the design is routed again.
 
-At most 15% of the standard cells may move, about 5% from the strip and the rest from legalization and repair, which prefer gaps that already fit. Utilization rises to about 56%.
+At most 15% of the standard cells may move, about 1% from the strip and the rest from legalization and repair, which prefer gaps that already fit. Utilization rises to about 56%.
