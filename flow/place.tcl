@@ -2,7 +2,6 @@ source flow/common.tcl
 load_stage global_place
 source flow/wire_rc.tcl
 set_dont_use $place_dont_use
-estimate_parasitics -placement
 
 # TIE SHARING
 # Global placement puts each tie cell beside its one load. Ties of one kind within 10 um of each other are
@@ -61,6 +60,7 @@ foreach {master port} [concat $tie_high $tie_low] {
     }
 }
 puts "tie cells merged: $merged_ties"
+estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 # Slew keeps a margin of 30%, mainly for the SRAM address and control pins, whose limit is 0.595 ns. Two
