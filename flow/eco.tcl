@@ -30,9 +30,9 @@ proc fanout_violations {} {
     set count 0
     foreach line [split $text \n] {
         if {![regexp {^(\S+)\s+\d+\s+\d+.*\(VIOLATED\)} $line -> name]} continue
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {[llength $pin] != 1} {
-            error "fanout report names $name, which is not one pin"
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "fanout report names $name, which is not a pin"
         }
         set loads 0
         foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
@@ -254,6 +254,55 @@ proc attach_diodes {detached} {
     }
 }
 
+# ELECTRICAL MISSES
+# repair_design leaves a few misses of 1 to 3% on the extracted wires (two SRAM address pins and one 310 fF
+# net of the fourth pass, in every round), so each driver still over a slew or capacitance limit is sized up
+# within its own kind, or gets a size-8 buffer beside it where its kind has no larger size.
+proc mend_electrical {round} {
+    global dbu
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "electrical report names $name, which is not a pin"
+        }
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name $driver] $driver
+        }
+    }
+    set index 0
+    dict for {name driver} $drivers {
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match RM_* $master]} continue
+        set larger ""
+        if {[regexp {^(sg13g2_.*_)(\d+)$} $master -> kind size]} {
+            foreach candidate {2 4 8 16} {
+                if {$candidate > $size && [llength [get_lib_cells -quiet */$kind$candidate]] > 0} {
+                    set larger $kind$candidate
+                    break
+                }
+            }
+        }
+        if {$larger ne ""} {
+            replace_cell $cell $larger
+            puts "eco round $round: [get_full_name $cell] sized from $master to $larger"
+        } else {
+            set inst [sta::sta_to_db_inst $cell]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $driver] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_drive_${round}_$index -net_name eco_drive_${round}_${index}_net
+            puts "eco round $round: buffer eco_drive_${round}_$index put after [get_full_name $cell]"
+            incr index
+        }
+    }
+}
+
 # REPAIR ROUND
 # Every edit, the clock buffers included, is made inside the incremental global route, and every net whose
 # pins changed or moved loses its wires before the route ends.
@@ -269,6 +318,7 @@ proc repair_round {round} {
     set detached [detach_diodes]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     attach_diodes $detached
+    mend_electrical $round
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 100 -skip_buffer_removal
     puts "eco round $round: [remove_buffer_chains] chained buffers removed"
     repair_timing -hold -hold_margin $eco_hold_margin
@@ -329,9 +379,11 @@ proc repair_round {round} {
 
 # ROUNDS
 # Each round starts from an extraction of the routed database as sign-off makes it, so the repair sees
-# sign-off's slack. Nets that a round creates have no parasitics until the next extraction, which is why
-# the rounds repeat.
+# sign-off's slack. The placement estimate is made first and then overwritten by the extraction, so that a
+# net which the repair creates or changes gets the estimate. Without it the new nets had no wire at all,
+# and the first round's hold buffers, clock leaves and slew repair all came out short once routed.
 set channel [open $reports/eco.rounds.rpt w]
+estimate_parasitics -placement
 extract_routed $build/eco/round0.spef
 set state [eco_state]
 write_state $channel before $state
@@ -343,6 +395,7 @@ report_checks -scenes [get_scenes fast] -path_delay min -group_path_count 5 -fie
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco.before.electrical.rpt
 for {set round 1} {$round <= $eco_rounds && ![is_clean $state]} {incr round} {
     repair_round $round
+    estimate_parasitics -placement
     extract_routed $build/eco/round$round.spef
     set state [eco_state]
     write_state $channel "round $round" $state
