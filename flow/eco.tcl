@@ -303,6 +303,17 @@ proc mend_electrical {round} {
     }
 }
 
+# The estimator loses track of the nets that the clock leaves and the diodes change outside the resizer
+# (EST-0104), so the estimate is made again and the round's extraction read over it.
+proc reload_parasitics {round} {
+    global build extraction_scale
+    estimate_parasitics -placement
+    set previous $build/eco/round[expr {$round - 1}]
+    dict for {corner scale} $extraction_scale {
+        read_spef -corner $corner $previous.$corner.spef
+    }
+}
+
 # REPAIR ROUND
 # Every edit, the clock buffers included, is made inside the incremental global route, and every net whose
 # pins changed or moved loses its wires before the route ends.
@@ -316,8 +327,10 @@ proc repair_round {round} {
 
     puts "eco round $round: [clock_leaves] clock buffers added"
     set detached [detach_diodes]
+    reload_parasitics $round
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     attach_diodes $detached
+    reload_parasitics $round
     mend_electrical $round
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 100 -skip_buffer_removal
     puts "eco round $round: [remove_buffer_chains] chained buffers removed"
