@@ -303,8 +303,8 @@ proc mend_electrical {round} {
     }
 }
 
-# The estimator loses track of the nets that the clock leaves and the diodes change outside the resizer
-# (EST-0104), so the estimate is made again and the round's extraction read over it.
+# The estimator loses track of the nets that the clock leaves, the diodes and the sizing change outside the
+# resizer's own repair (EST-0104), so the estimate is made again and the round's extraction read over it.
 proc reload_parasitics {round} {
     global build extraction_scale
     estimate_parasitics -placement
@@ -332,6 +332,7 @@ proc repair_round {round} {
     attach_diodes $detached
     reload_parasitics $round
     mend_electrical $round
+    reload_parasitics $round
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 100 -skip_buffer_removal
     puts "eco round $round: [remove_buffer_chains] chained buffers removed"
     repair_timing -hold -hold_margin $eco_hold_margin
