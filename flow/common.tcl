@@ -193,10 +193,10 @@ proc set_route_adjustments {} {
 # own, and reads it back for each corner with that corner's capacitance scale.
 proc extract_routed {path} {
     global extraction_scale build
-    set database [file rootname $path].odb
+    set database [file rootname $path].extract.odb
     write_db $database
     exec env EXTRACT_DB=$database EXTRACT_SPEF=$path openroad -no_init -no_splash -exit \
-        -threads $::env(THREADS) -log [file rootname $path].log flow/extract.tcl > /dev/null
+        -threads $::env(THREADS) -log [file rootname $path].extract.log flow/extract.tcl > /dev/null
     file delete $database
 
     set channel [open $path]
