@@ -34,7 +34,7 @@ First review
      - The SRAM data-input hold (1.05 ns slow, 0.41 ns fast) is longer than the address hold, so hold delay was budgeted 0.2 ns short on 448 write-data pins.
      - minor
      - 0.55 ns of hold delay per live input at the slow corner, about 1,300 delay cells, added to the area.
-     - hold slack at both corners in the first full sign-off run
+     - hold slack in every mode at every corner, +0.021 ns at worst in ``signoff_sixth`` (record "Closure of revision A")
    * - R5
      - The central channel (0.517 mm2) was given 0.54 mm2 of cells, 105% density, while the side channels sat far from the data flow.
      - serious
@@ -43,13 +43,13 @@ First review
    * - R6
      - In revision B, with the north strip as ordinary rows, about 10% of the cells sat there and legalization moved as many again, about 20% against the 15% limit.
      - serious
-     - A partial placement blockage caps the strip at 30% density in revision A, and no clock trunk buffer is placed there.
-     - moved-cell count of the revision B script and the strip's cell count in revision A
+     - A partial placement blockage caps the strip at 30% density in revision A, only its parts above V1 and V2 take cells, and no clock cell is placed there.
+     - the strip's cell count in revision A (600 of 47,878 cells in ``signoff_sixth``, floorplan check); the moved-cell count of the revision B script is still to come
    * - R7
      - The SRAM read at the largest load is 9.29 ns (9.75 ns derated), which leaves 1.27 ns, and the data-out pins span 764 um of each edge.
      - minor
      - Read flops within 100 um of their pins, as a row along the edge.
-     - slow-corner setup on every macro read path, placed and routed
+     - slow-corner setup on every macro read path, 0.826 ns at worst on the banks in ``signoff_sixth``
    * - R8
      - The east output budget looked eroded by the insertion delay (2.2 ns left at 3.0 ns insertion).
      - none
