@@ -89,7 +89,7 @@ Runs
 
 ``route_fifth`` is the flow of commit 552845e without the tie sharing, built to the routed database, with the ECO stage of 754c9c5 and a sign-off run on its views. The ECO's rounds stopped on EST-0104 twice on the way, which 9ffac86 and 754c9c5 fixed.
 
-``signoff_sixth`` is one ``make signoff`` from a clean clone of 97385c7. Commits up to fb31120 reached its checkout before the stage that they change ran (the ECO stage, the extraction's file name); they change no earlier stage. Its verdict was SIGNOFF FAIL only because its checkout still listed slack, electrical and clocks as pending, and all three passed. ``signoff_seventh`` is one ``make signoff`` from a clean clone of ec56337, with the pending list empty.
+``signoff_sixth`` is one ``make signoff`` from a clean clone of 97385c7. Commits up to fb31120 reached its checkout before the stage that they change ran (the ECO stage, the extraction's file name); they change no earlier stage. Its verdict was SIGNOFF FAIL only because its checkout still listed slack, electrical and clocks as pending, and all three passed. ``signoff_seventh`` is one ``make signoff`` from a clean clone of ec56337, with the pending list empty. It repeated every figure of ``signoff_sixth`` exactly (same thread count) and gave SIGNOFF PASS, 29 checks passed and the rest not applicable, with every own script passing: scan shift through all eight chains, four-state after reset, insertion 2.524 ns, skew 0.565 ns and clock slew 0.068 ns, utilization 49.6%, no clock cell in the strip, 47,878 cells against the planned 48,300. It took 55 minutes to the routed database, 37 for the ECO and the GDS, 29 in the sign-off command.
 
 ECO rounds, flow's extraction (ns, counts of misses):
 
@@ -121,7 +121,7 @@ Cells in the strip, routed      not counted         609                 600
 Placed cells                    50,413              49,993              47,878
 Cell area (um2)                 721,868             715,088             699,366
 Wire (m)                        3.032               2.890               2.815
-Verdict                         FAIL                FAIL (stale rows)   FAIL (stale rows)
+Verdict                         FAIL                FAIL (stale rows)   FAIL (stale rows); PASS in ``signoff_seventh``
 ==============================  ==================  ==================  ==================
 
 The setup gain of the sixth pass over the fifth comes with the tie sharing, and this record does not separate it from run-to-run spread. Worst paths of ``signoff_sixth`` (sign-off's reports):

@@ -4,11 +4,11 @@ Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound 
 
 ![Routed layout of revision A](runs/layout_sixth.png)
 
-**Status: revision A not yet signed off by one clean run, revision B not started.** The sixth routed pass, one `make signoff` from a clean checkout (run `signoff_sixth`, commit 97385c7 with the ECO and extraction scripts of fb31120), builds revision A to a GDS through the ECO stage, and every sign-off check and every own script passes on it. Its verdict was still SIGNOFF FAIL, because the pending list in that checkout named slack, electrical and clocks, which all passed; the list is now empty. The same run from a clean checkout of ec56337, which should give SIGNOFF PASS, had not finished when this was written.
+**Status: revision A signed off (SIGNOFF PASS), revision B not started.** One `make signoff` from a clean checkout of commit ec56337 (run `signoff_seventh`) builds revision A to a GDS through the ECO stage, and the sign-off command gives SIGNOFF PASS in all three modes at every corner, within the outline goal, with an empty pending list. The project's own scripts pass on the same database and netlist. Revision B, the shorter outline, has no script yet.
 
 ## Targets and results
 
-Layout and sign-off figures come from the run `signoff_sixth`: `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit 97385c7 (record "Closure of revision A", `runs/closure.rst`). Clock figures are sign-off's unless marked as the project's own `check_clock`. The bench figures come from the same run.
+Layout and sign-off figures come from the run `signoff_seventh`: `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of commit ec56337 (record "Closure of revision A", `runs/closure.rst`). Clock figures are sign-off's unless marked as the project's own `check_clock`. The bench figures come from the same run.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -72,4 +72,4 @@ signoff run signoff/bistre_mcc.toml --only lock,design,bench,coverage,mutants
 bash .ci/run                                   # the landing checks
 ```
 
-`build/` is the only output folder. A stage runs again only when the content of its inputs changes. `make signoff` runs outside CI. From a clean checkout on 8 threads it takes about 50 minutes to the routed database, 30 more for the two ECO rounds and 25 in the sign-off command (`signoff_sixth`), and it exits with an error while any check fails. The ECO stage extracts the routed database as sign-off does (`flow/extract.tcl`), repairs it with the unchanged cells locked, routes the touched nets again and extracts again, for at most two rounds, and the views come from its database. `make views` writes the abstract, a Liberty model per mode and corner, the SDC of each mode, and the netlist, SPEF of each corner and GDS (see `doc/integration.rst` for what the models rest on). The flow's wire estimates use the capacitance fitted in `flow/wire_rc.tcl`. The GDS is streamed by KLayout from the final DEF with the kit's cell and SRAM layouts (`flow/stream.py`).
+`build/` is the only output folder. A stage runs again only when the content of its inputs changes. `make signoff` runs outside CI. From a clean checkout of ec56337 on 8 threads it took 55 minutes to the routed database, 37 more for the two ECO rounds and the GDS, 29 in the sign-off command and 5 in the own checks (`signoff_seventh`), and it exits with an error while any check fails. The ECO stage extracts the routed database as sign-off does (`flow/extract.tcl`), repairs it with the unchanged cells locked, routes the touched nets again and extracts again, for at most two rounds, and the views come from its database. `make views` writes the abstract, a Liberty model per mode and corner, the SDC of each mode, and the netlist, SPEF of each corner and GDS (see `doc/integration.rst` for what the models rest on). The flow's wire estimates use the capacitance fitted in `flow/wire_rc.tcl`. The GDS is streamed by KLayout from the final DEF with the kit's cell and SRAM layouts (`flow/stream.py`).
