@@ -30,6 +30,7 @@ define check_modes
 endef
 
 .PHONY: synth floorplan pdn global_place place scan cts groute route eco final views feed_points signoff clean-flow FORCE
+.PHONY: revision_b views_b feed_points_b
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -131,34 +132,78 @@ $(BUILD)/final.gds: $(BUILD)/final.stamp
 		-rd top=$(TOP) > $(BUILD)/logs/stream.log 2>&1 || { tail -20 $(BUILD)/logs/stream.log; exit 1; }
 	mv $(BUILD)/final.part.gds $@
 
+# REVISION B
+# Revision B is made from revision A's final database by a script of its own, in a build folder of its own.
+# A's ECO and final stages then run unchanged on B's routed database.
+B_BUILD := build/flow_b
+
+revision_b: $(B_BUILD)/final.gds
+
+$(B_BUILD)/route.stamp: $(BUILD)/final.gds FORCE
+	@mkdir -p $(B_BUILD)/logs
+	$(call stamp,$(BUILD)/final.odb $(FLOW_FILES) $(SDC_FILES) flow/revision_b.tcl flow/strip_place.tcl)
+
+$(B_BUILD)/route.odb: $(B_BUILD)/route.stamp
+	BUILD=$(B_BUILD) START_DB=$(BUILD)/final.odb $(OPENROAD) -log $(B_BUILD)/logs/route.log flow/revision_b.tcl
+
+$(B_BUILD)/eco.stamp: $(B_BUILD)/route.odb FORCE
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
+
+$(B_BUILD)/eco.odb: $(B_BUILD)/eco.stamp
+	BUILD=$(B_BUILD) $(OPENROAD) -log $(B_BUILD)/logs/eco.log flow/eco.tcl
+
+$(B_BUILD)/final.stamp: $(B_BUILD)/eco.odb FORCE
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/final.tcl flow/extract.tcl flow/stream.py)
+
+$(B_BUILD)/final.gds: $(B_BUILD)/final.stamp
+	BUILD=$(B_BUILD) FINAL_STAGE=eco $(OPENROAD) -log $(B_BUILD)/logs/final.log flow/final.tcl
+	$(KLAYOUT) -zz -r flow/stream.py -rd def_file=$(B_BUILD)/final.def -rd gds_file=$(B_BUILD)/final.part.gds \
+		-rd top=$(TOP) > $(B_BUILD)/logs/stream.log 2>&1 || { tail -20 $(B_BUILD)/logs/stream.log; exit 1; }
+	mv $(B_BUILD)/final.part.gds $@
+
 # HAND-OFF VIEWS
-# Abstract, a timing model for each mode and corner, the constraints of each mode, and the final netlist,
-# parasitics and GDS under the design's name.
+# For each revision: abstract, a timing model for each mode and corner, the constraints of each mode, and the
+# final netlist, parasitics and GDS under the design's name, with revision B's count of moved cells.
 VIEW_CORNERS := slow fast
 
-views: $(BUILD)/final.gds
-	@mkdir -p $(BUILD)/views
+define build_views
+	@mkdir -p $(1)/views
 	for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
-	    MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/views.$$mode.$$corner.log flow/views.tcl || exit 1; \
+	    BUILD=$(1) MODE=$$mode CORNER=$$corner $(OPENROAD) -log $(1)/logs/views.$$mode.$$corner.log flow/views.tcl || exit 1; \
 	done; done
-	cp $(BUILD)/final.gds $(BUILD)/views/$(TOP).gds
-	cp $(BUILD)/final.v $(BUILD)/views/$(TOP).v
-	for corner in $(VIEW_CORNERS); do cp $(BUILD)/final.$$corner.spef $(BUILD)/views/$(TOP).$$corner.spef; done
+	cp $(1)/final.gds $(1)/views/$(TOP).gds
+	cp $(1)/final.v $(1)/views/$(TOP).v
+	for corner in $(VIEW_CORNERS); do cp $(1)/final.$$corner.spef $(1)/views/$(TOP).$$corner.spef; done
+endef
+
+views: $(BUILD)/final.gds views_b
+	$(call build_views,$(BUILD))
+
+views_b: $(B_BUILD)/final.gds
+	$(call build_views,$(B_BUILD))
+	START_DB=$(BUILD)/final.odb FINAL_DB=$(B_BUILD)/final.odb REPORT=$(B_BUILD)/views/$(TOP).moved_cells.rpt \
+		$(OPENROAD) -log $(B_BUILD)/logs/moved_cells.log flow/moved_cells.tcl
 
 # SIGN-OFF
 # The grid's feed points for the drop analysis are written into the sign-off configuration.
 feed_points: $(BUILD)/pdn.odb
 	$(OPENROAD) -log $(BUILD)/logs/feed_points.log flow/feed_points.tcl
 
-# Everything that changed is rebuilt up to the GDS, then the sign-off command and the own checks run on the
-# final files. Both run even when the other fails, and the target fails if either did. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv from the run.
+# Revision B's grid ends on the new edge, so its feed points come from its own routed database.
+feed_points_b: $(B_BUILD)/route.odb
+	FEED_DB=$(B_BUILD)/route.odb FEED_OUT=signoff/feed_points_b.toml $(OPENROAD) -log $(B_BUILD)/logs/feed_points.log flow/feed_points.tcl
+
+# Everything that changed is rebuilt up to the GDS of both revisions, then the sign-off command and the own
+# checks run on the final files of each. All four run even when another fails, and the target fails if any
+# did. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/final.gds $(B_BUILD)/final.gds
 	@status=0; \
 	signoff run signoff/bistre_mcc.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own_checks_final || status=1; \
+	signoff run signoff/bistre_mcc_b.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own_checks_final_b || status=1; \
 	exit $$status
 
 clean-flow:

@@ -258,7 +258,7 @@ The correlator sits at the west end of the central channel, next to the ``asc`` 
 
 Of the free area, the central channel with V1 and V2 holds about three quarters, ch1 and ch3 an eighth and the strip a tenth. V1 and V2 are the only vertical routes past the macros, to ch1, ch3 and the south pins. Filled to the channel's density, they held about 8,600 cells, much of it logic that talks to the central channel, and the global route overflowed on the vertical layers there. So above and below the central channel their placement density is capped at 20%, like the strip's at 30%. Only the strip's parts above V1 and V2, up to 200 um to either side, are open to cells. Its far ends lie 600 um and more from the logic that they would serve, and in the fourth routed pass 359 cells there had nets longer than 300 um and three registers saw 173 ps of clock slew from their tap at the top of V2. The placer also drew the correlator's datapath into ch1 and ch3, next to the correlation macros' pins, and its operands from the central channel then filled every layer over those macros. ch1 and ch3 are capped at 35%, so that mainly the macros' own registers and tie cells stay there, and the logic sits in the central channel at about 68%. The nets between ch1 and the central channel still pass through V1, which takes 70% of the width left by the macros. The global route keeps back 45% of Metal2, for the detailed router's pin access, 35% of Metal3 and 15% of Metal4 and Metal5.
 
-The macro origins are derived from the outline and snapped to the site and row grid, so they differ from the first estimate by up to 5 um:
+The macro origins are derived from the outline and snapped to the site and row grid. They lie further out than in the first estimate, which rested on a smaller core:
 
 ===========  ========  ========  ===========
 Instance     x (um)    y (um)    Orientation
@@ -266,13 +266,13 @@ Instance     x (um)    y (um)    Orientation
 u_corr0_0    0         0         MX
 u_corr0_1    0         238.14    R0
 u_corr0_2    0         385.56    MX
-u_corr1_0    0         956.34    R0
-u_corr1_1    0         1103.76   MX
-u_corr1_2    0         1341.90   R0
-u_asc1       828.48    0         MX
-u_asc0       828.48    854.28    R0
-u_desc1      1666.56   0         MX
-u_desc0      1666.56   854.28    R0
+u_corr1_0    0         990.36    R0
+u_corr1_1    0         1137.78   MX
+u_corr1_2    0         1375.92   R0
+u_asc1       872.16    0         MX
+u_asc0       872.16    888.30    R0
+u_desc1      1728.96   0         MX
+u_desc0      1728.96   888.30    R0
 ===========  ========  ========  ===========
 
 Positions are relative to the core's lower left corner. V1 is 169.33 um wide, V2 72.32 um and the central channel 261.60 um high. Rows stay 2.4 um from the sides of every macro and 10 um from its top and bottom edges, which leaves room for pin escape in front of the pin edge. The west pins (``bf_*``) and the east pins (``fp_*``) sit on Metal3, 5.6 um apart, in the mouths of the central channel. The south pins sit on Metal2 over V2, and the north pins on Metal2 over V1 (scan inputs and controls) and V2 (scan outputs).
@@ -310,11 +310,49 @@ The static drop limit is 36 mV (3% of 1.2 V) on each rail. A hand estimate from 
 Revision B
 ----------
 
-Revision B gives up the north strip, a full-width band holding a tenth of revision A's free area, so that the channel-data buffer to the north can grow. In revision A the strip carries a partial placement blockage that caps its density at 30%, and only its parts above V1 and V2 take cells, so it holds about 1% of the cells and no clock cell. The script works on revision A's routed database:
+Revision B gives up the north strip, a full-width band of a tenth of revision A's free area, so that the channel-data buffer to the north can grow. It keeps A's netlist and is made by a script on A's final database, so A's RTL and flow stay as they are and rebuild A unchanged.
 
-- the die's north edge moves down by the strip's height and the strip's rows are removed;
-- the strip's cells are placed into the remaining free area by quadratic placement against their fixed neighbours, then legalized by least-displacement row placement;
-- macros and clock buffers outside the strip stay where they are, west, east and south pins keep their places, and north pins move down in order;
-- timing is repaired by resizing and buffering, and the design is routed again.
+Outline
+~~~~~~~
 
-At most 15% of the standard cells may move, about 1% from the strip and the rest from legalization and repair, which prefer gaps that already fit. Utilization rises to about 56%.
+The strip's height is a tenth of the planned free area (1.405 mm2) over the core width, 55.9 um, rounded to 15 rows, 56.7 um (``strip_height`` in ``flow/settings.tcl``). The die and the core lose that height at the north edge, and nothing else of the outline moves:
+
+==========================  ======================  ======================
+Figure                      Revision A              Revision B
+==========================  ======================  ======================
+Die (um)                    2,532.96 x 1,587.60     2,532.96 x 1,530.90
+Core (um)                   2,513.76 x 1,572.48     2,513.76 x 1,515.78
+Core aspect                 1.60                    1.66
+Free area (mm2)             1.409                   1.266
+Utilization                 49.6%                   55.2%
+==========================  ======================  ======================
+
+Utilization counts the 699,366 um2 of standard cells of ``signoff_seventh`` over the core area less the macros, and B's repair will add a little. The north banks and ``u_corr1_2`` end 0.78 um and 2.34 um below the strip, so above them no row is lost, and B's top row segments lie only in V1 and V2.
+
+What stays and what moves
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The ten macros, every clock cell (all are fixed after balancing and none sits in the strip), the west, east and south pins and the rows, rails and straps below the new edge stay as they are.
+- The north pins (``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``) move down by the strip's height, each at its own x on Metal2, so their order and spacing are kept.
+- The strip's rows, its Metal1 rails, the Metal5 channel strap inside it and their via stacks are removed. Each TopMetal1 strap ends on the new top rail, over its via stack for the rail's own net and at the rail's edge for the other, as pdngen ends them at A's edge. Every strap still reaches the Metal5 straps and rails below, so each supply net stays in one piece.
+- The static drop is fed at the crossings of the TopMetal1 straps with the chip's TopMetal2 straps that remain below the new edge. The feed points are written for B by the same script as for A, from B's database.
+- The netlist changes only by resizing and buffering, so every register keeps its name and the eight scan chains keep their order and length.
+
+The strip's cells
+~~~~~~~~~~~~~~~~~
+
+In ``signoff_seventh`` the strip holds 600 standard cells, all in the windows above V1 and V2: 133 scan flops, 125 tie cells, 23 antenna diodes and 319 buffers and gates. Fill cells are removed first and inserted again at the end.
+
+- Quadratic placement puts the strip's cells at the point where the pulls of their nets cancel, with every other cell, macro and pin as a fixed anchor (placement foundations, chapter 3, "Quadratic placement"). A net of p pins is a clique of weight 1/(p-1). Nets of more than 32 pins (scan enable, reset and the like) are left out, since they would pull every cell to the middle of the block. Every strip cell has a net to a fixed cell, so the system is strictly convex and does not collapse.
+- The targets are legalized one cell at a time in order of x into the row segments below the new edge by the Abacus procedure (Abacus reference, chapter 2, "PlaceRow: one row as a quadratic program"). The cells already in a segment take part with their present x as their wish and a higher weight, so that a gap that already fits is cheaper than pushing neighbours. Clock cells and other fixed cells split a segment. The cheapest of the nearby segments wins.
+- A start cell counts as moved when its location or orientation changed, and a removed start cell counts too. Fill cells are not counted. The budget is 15% of A's 47,878 standard cells, 7,181 cells. We expect the 600 strip cells, a few hundred neighbours pushed aside by legalization and the ECO's neighbours within 5 um of each change.
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+The nets of moved cells, the north pins' nets and every net with a wire above the new edge lose their wires. The global route is made again and the detailed router routes those nets, keeping every other wire. Antennas are repaired as in A. A's ECO stage then runs unchanged on B's routed database, with the same extraction, margins and rounds, followed by fill, the final views and the GDS.
+
+Sign-off
+~~~~~~~~
+
+Revision B has its own configuration, ``bistre_mcc_b``, which includes the same limits as A and adds a frozen comparison with A's final database (logic, pin order and clock tree kept) and the goal of at most 7,181 moved cells. The project's own scripts run on B's database and netlist as on A's: scan shift through every chain, the four-state simulation, clock insertion and skew, and the floorplan check with B's outline, utilization and pins and no cell above the new edge.

@@ -19,3 +19,30 @@ own_checks_final:
 	$(call final_check,check_floorplan PLACED_DB=$(FINAL_DB) CHECKS_BUILD=$(FINAL_CHECKS_BUILD)) \
 	if [ -n "$$failed" ]; then echo "FAIL own_checks_final:$$failed"; exit 1; fi; \
 	echo "PASS own_checks_final: $(FINAL_DB) and $(FINAL_NETLIST)"
+
+# OWN CHECKS ON REVISION B
+# Revision B keeps A's netlist and scan chains, so the chain file is A's. The floorplan check first reads
+# revision A's final database as B's and must fail on the north edge.
+FINAL_DB_B ?= build/flow_b/final.odb
+FINAL_NETLIST_B ?= build/flow_b/final.v
+FINAL_CHECKS_BUILD_B ?= build/checks_final_b
+
+.PHONY: own_checks_final_b check_floorplan_b
+
+check_floorplan_b:
+	@mkdir -p $(FINAL_CHECKS_BUILD_B)
+	@echo "check_floorplan_b: expecting a failure with revision A's database read as revision B"
+	@! REVISION=b PLACED_DB=$(FINAL_DB) $(FLOORPLAN_CHECK) > $(FINAL_CHECKS_BUILD_B)/floorplan_revision_a.log 2>&1
+	@grep '^FAIL north strip: core top 1580.04 um .* (planned 1523.34 and 1530.90)' $(FINAL_CHECKS_BUILD_B)/floorplan_revision_a.log \
+		|| { echo "not the expected failure:"; grep '^FAIL' $(FINAL_CHECKS_BUILD_B)/floorplan_revision_a.log; exit 1; }
+	$(MAKE) --no-print-directory check_floorplan REVISION=b PLACED_DB=$(FINAL_DB_B) CHECKS_BUILD=$(FINAL_CHECKS_BUILD_B)
+
+own_checks_final_b:
+	@mkdir -p $(FINAL_CHECKS_BUILD_B)
+	@failed=""; \
+	$(call final_check,check_scan_shift_final FINAL_NETLIST=$(FINAL_NETLIST_B) SCAN_FINAL_BUILD=$(FINAL_CHECKS_BUILD_B)/scan_shift) \
+	$(call final_check,check_four_state_netlist FINAL_NETLIST=$(FINAL_NETLIST_B) CHECKS_BUILD=$(FINAL_CHECKS_BUILD_B)) \
+	$(call final_check,check_clock CTS_DB=$(FINAL_DB_B) CLOCK_BUILD=$(FINAL_CHECKS_BUILD_B)/clock) \
+	$(call final_check,check_floorplan_b) \
+	if [ -n "$$failed" ]; then echo "FAIL own_checks_final_b:$$failed"; exit 1; fi; \
+	echo "PASS own_checks_final_b: $(FINAL_DB_B) and $(FINAL_NETLIST_B)"

@@ -54,6 +54,21 @@ proc setting {name} {
     return [$::settings eval [list set $name]]
 }
 
+# Revision B is revision A less the north strip, so its outline, utilization and aspect follow from A's settings.
+set revision a
+if {[info exists ::env(REVISION)]} {
+    set revision $::env(REVISION)
+}
+if {$revision eq "b"} {
+    set planned_utilization 0.56
+    set planned_aspect [expr {[setting die_width] / ([setting die_height] - [setting strip_height])}]
+    set aspect_tolerance 0.01
+} elseif {$revision ne "a"} {
+    puts "FAIL settings: REVISION is $revision, not a or b"
+    exit 1
+}
+puts "revision $revision"
+
 proc check {name script} {
     global failures
     if {[catch {uplevel #0 $script} result]} {
@@ -242,31 +257,61 @@ proc placed_strip {} {
     return [list $passed $message]
 }
 
-check "north strip" {
-    set strip ""
-    foreach blockage [$block getBlockages] {
-        set area [$blockage getBBox]
-        if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] <= $strip_max_density
-                && [$area xMin] <= [$core xMin] && [$area xMax] >= [$core xMax] && [$area yMax] >= [$core yMax]} {
-            set strip $blockage
+# Revision B has no strip. Its north edge lies the strip's height below A's, and no cell or row is above it.
+proc north_edge {} {
+    global block core die dbu
+    set planned_core [expr {round(([setting core_margin_y] + [setting core_height] - [setting strip_height]) * $dbu)}]
+    set planned_die [expr {round(([setting die_height] - [setting strip_height]) * $dbu)}]
+    set above {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getBBox] yMax] > $planned_core} {
+            lappend above [$inst getName]
         }
     }
-    if {$strip eq ""} {
-        placed_strip
+    set rows 0
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMax] > $planned_core} {
+            incr rows
+        }
+    }
+    set passed [expr {[$core yMax] == $planned_core && [$die yMax] == $planned_die && [llength $above] == 0 && $rows == 0}]
+    set message [format "core top %.2f um and die top %.2f um (planned %.2f and %.2f), %d cells and %d rows above the core" \
+        [microns [$core yMax]] [microns [$die yMax]] [microns $planned_core] [microns $planned_die] [llength $above] $rows]
+    if {[llength $above]} {
+        append message ": [first_few $above]"
+    }
+    return [list $passed $message]
+}
+
+check "north strip" {
+    if {$revision eq "b"} {
+        north_edge
     } else {
-        set area [$strip getBBox]
-        set share [expr {[microns [$core dx]] * [microns [expr {[$core yMax] - [$area yMin]}]] / $free_area}]
-        set intruders {}
-        dict for {wrapper inst} $macros {
-            if {[overlaps [corners [$inst getBBox]] [corners $area]]} {
-                lappend intruders $wrapper
+        set strip ""
+        foreach blockage [$block getBlockages] {
+            set area [$blockage getBBox]
+            if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] <= $strip_max_density
+                    && [$area xMin] <= [$core xMin] && [$area xMax] >= [$core xMax] && [$area yMax] >= [$core yMax]} {
+                set strip $blockage
             }
         }
-        list [expr {abs($share - $strip_share) <= $strip_share_tolerance && [llength $intruders] == 0}] \
-            [format "%.0f%% density cap over the full width from y %.2f um, %.1f%% of the free area (target %.0f%% to %.0f%%)%s" \
-                [$strip getMaxDensity] [microns [$area yMin]] [expr {100 * $share}] \
-                [expr {100 * ($strip_share - $strip_share_tolerance)}] [expr {100 * ($strip_share + $strip_share_tolerance)}] \
-                [expr {[llength $intruders] ? ", macros inside: [join $intruders {, }]" : ""}]]
+        if {$strip eq ""} {
+            placed_strip
+        } else {
+            set area [$strip getBBox]
+            set share [expr {[microns [$core dx]] * [microns [expr {[$core yMax] - [$area yMin]}]] / $free_area}]
+            set intruders {}
+            dict for {wrapper inst} $macros {
+                if {[overlaps [corners [$inst getBBox]] [corners $area]]} {
+                    lappend intruders $wrapper
+                }
+            }
+            list [expr {abs($share - $strip_share) <= $strip_share_tolerance && [llength $intruders] == 0}] \
+                [format "%.0f%% density cap over the full width from y %.2f um, %.1f%% of the free area (target %.0f%% to %.0f%%)%s" \
+                    [$strip getMaxDensity] [microns [$area yMin]] [expr {100 * $share}] \
+                    [expr {100 * ($strip_share - $strip_share_tolerance)}] [expr {100 * ($strip_share + $strip_share_tolerance)}] \
+                    [expr {[llength $intruders] ? ", macros inside: [join $intruders {, }]" : ""}]]
+        }
     }
 }
 
