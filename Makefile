@@ -139,12 +139,18 @@ B_BUILD := build/flow_b
 
 revision_b: $(B_BUILD)/final.gds
 
-$(B_BUILD)/route.stamp: $(BUILD)/final.gds FORCE
+$(B_BUILD)/shrink.stamp: $(BUILD)/final.gds FORCE
 	@mkdir -p $(B_BUILD)/logs
 	$(call stamp,$(BUILD)/final.odb $(FLOW_FILES) $(SDC_FILES) flow/revision_b.tcl flow/strip_place.tcl)
 
+$(B_BUILD)/shrink.odb: $(B_BUILD)/shrink.stamp
+	BUILD=$(B_BUILD) START_DB=$(BUILD)/final.odb $(OPENROAD) -log $(B_BUILD)/logs/shrink.log flow/revision_b.tcl
+
+$(B_BUILD)/route.stamp: $(B_BUILD)/shrink.odb FORCE
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/revision_b_antennas.tcl)
+
 $(B_BUILD)/route.odb: $(B_BUILD)/route.stamp
-	BUILD=$(B_BUILD) START_DB=$(BUILD)/final.odb $(OPENROAD) -log $(B_BUILD)/logs/route.log flow/revision_b.tcl
+	BUILD=$(B_BUILD) $(OPENROAD) -log $(B_BUILD)/logs/route.log flow/revision_b_antennas.tcl
 
 $(B_BUILD)/eco.stamp: $(B_BUILD)/route.odb FORCE
 	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
@@ -213,4 +219,6 @@ clean-flow:
 include tests/checks.mk
 include tests/scan_shift/scan.mk
 include tests/clock/clock.mk
+include tests/reset/reset.mk
 include tests/signoff.mk
+include tests/strip_place/strip_place.mk

@@ -327,25 +327,25 @@ Free area (mm2)             1.409                   1.266
 Utilization                 49.6%                   55.2%
 ==========================  ======================  ======================
 
-Utilization counts the 699,366 um2 of standard cells of ``signoff_seventh`` over the core area less the macros, and B's repair will add a little. The north banks and ``u_corr1_2`` end 0.78 um and 2.34 um below the strip, so above them no row is lost, and B's top row segments lie only in V1 and V2.
+Utilization counts the 699,366 um2 of standard cells of ``signoff_seventh`` over the core area less the macros, and B's repair will add a little. The north banks and ``u_corr1_2`` end 0.78 um and 2.89 um below the strip, so above them no row is lost, and B's top row segments lie only in V1 and V2. The floorplan check holds B's utilization to 53% to 59% around the 56% of the specification.
 
 What stays and what moves
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The ten macros, every clock cell (all are fixed after balancing and none sits in the strip), the west, east and south pins and the rows, rails and straps below the new edge stay as they are.
 - The north pins (``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``) move down by the strip's height, each at its own x on Metal2, so their order and spacing are kept.
-- The strip's rows, its Metal1 rails, the Metal5 channel strap inside it and their via stacks are removed. Each TopMetal1 strap ends on the new top rail, over its via stack for the rail's own net and at the rail's edge for the other, as pdngen ends them at A's edge. Every strap still reaches the Metal5 straps and rails below, so each supply net stays in one piece.
+- The strip's rows, its Metal1 rails, the Metal5 channel strap inside it and their via stacks are removed. Each TopMetal1 strap ends at the new core edge, 0.22 um above it like the rail there, or 0.63 um above it for the rail's own net, whose via stacks to TopMetal1 stand on that rail. This is how pdngen ends them at A's edge. The rail on the new edge exists only over V1 and V2, so most straps end over a north bank or ``u_corr1_2``. Every strap still reaches the Metal5 straps and rails below, so each supply net stays in one piece, which the grid check confirms.
 - The static drop is fed at the crossings of the TopMetal1 straps with the chip's TopMetal2 straps that remain below the new edge. The feed points are written for B by the same script as for A, from B's database.
 - The netlist changes only by resizing and buffering, so every register keeps its name and the eight scan chains keep their order and length.
 
 The strip's cells
 ~~~~~~~~~~~~~~~~~
 
-In ``signoff_seventh`` the strip holds 600 standard cells, all in the windows above V1 and V2: 133 scan flops, 125 tie cells, 23 antenna diodes and 319 buffers and gates. Fill cells are removed first and inserted again at the end.
+In ``signoff_seventh`` the strip holds 600 standard cells, all in the windows above V1 and V2: 133 scan flops, 125 tie cells, 23 antenna diodes and 319 buffers and gates. Fill cells are removed first and inserted again at the end. The 23 diodes protect pins near their old places, so they are removed rather than moved, and the antenna repair after routing adds what the new wires need.
 
-- Quadratic placement puts the strip's cells at the point where the pulls of their nets cancel, with every other cell, macro and pin as a fixed anchor (placement foundations, chapter 3, "Quadratic placement"). A net of p pins is a clique of weight 1/(p-1). Nets of more than 32 pins (scan enable, reset and the like) are left out, since they would pull every cell to the middle of the block. Every strip cell has a net to a fixed cell, so the system is strictly convex and does not collapse.
-- The targets are legalized one cell at a time in order of x into the row segments below the new edge by the Abacus procedure (Abacus reference, chapter 2, "PlaceRow: one row as a quadratic program"). The cells already in a segment take part with their present x as their wish and a higher weight, so that a gap that already fits is cheaper than pushing neighbours. Clock cells and other fixed cells split a segment. The cheapest of the nearby segments wins.
-- A start cell counts as moved when its location or orientation changed, and a removed start cell counts too. Fill cells are not counted. The budget is 15% of A's 47,878 standard cells, 7,181 cells. We expect the 600 strip cells, a few hundred neighbours pushed aside by legalization and the ECO's neighbours within 5 um of each change.
+- Quadratic placement puts the strip's cells at the point where the pulls of their nets cancel, with every other cell, macro and pin as a fixed anchor (placement foundations, chapter 3, "Quadratic placement"). A net of p pins is a clique of weight 1/(p-1). A net of more than 32 pins would be left out, since it would pull its cells to its middle, but after A's fanout repair no signal net has more than nine pins. Every group of strip cells joined by nets reaches a fixed cell, at least through a flop's clock net to its fixed clock buffer, so Q is positive definite and the solution is unique. It still clumps where many cells share anchors (section 3.8), which the legalization then spreads.
+- The targets are legalized one cell at a time in order of x into the row segments below the new edge by the Abacus procedure (Abacus reference, chapter 2, "PlaceRow: one row as a quadratic program"). The cells already in a segment take part with their present x as their wish and ten times the weight of a new cell. PlaceRow keeps the order of the cells, so a new cell whose target falls inside a run of abutting cells pushes them, whatever their weight, and a gap a few microns away in the same row is not used. Such a row is costly, so a nearby row with a gap at the target usually wins. Clock cells and other fixed cells split a segment. Rows are tried outwards from the target until the vertical cost alone exceeds the best trial.
+- A start cell counts as moved when its location or orientation changed, and a removed start cell counts too. Fill cells are not counted. The budget is 15% of A's 47,878 standard cells, 7,181 cells, and sign-off holds the sum of its moved and removed cells to it. We expect the 600 strip cells, a few hundred neighbours pushed aside by legalization and the ECO's neighbours within 5 um of each change.
 
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
@@ -355,4 +355,4 @@ The nets of moved cells, the north pins' nets and every net with a wire above th
 Sign-off
 ~~~~~~~~
 
-Revision B has its own configuration, ``bistre_mcc_b``, which includes the same limits as A and adds a frozen comparison with A's final database (logic, pin order and clock tree kept) and the goal of at most 7,181 moved cells. The project's own scripts run on B's database and netlist as on A's: scan shift through every chain, the four-state simulation, clock insertion and skew, and the floorplan check with B's outline, utilization and pins and no cell above the new edge.
+Revision B has its own configuration, ``bistre_mcc_b``, which includes the same limits as A and adds a frozen comparison with A's final database and the goal of at most 7,181 moved or removed cells. The comparison keeps the logic, the pin shapes (the eighteen north pins excepted, since they move with the edge), the pin order and the clock tree. The project's own scripts run on B's database and netlist as on A's: scan shift through every chain, the four-state simulation, clock insertion and skew, and the floorplan check with B's outline, utilization and pins and no cell above the new edge.

@@ -31,16 +31,24 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # STRIP CELLS
+# An antenna diode protects a pin near its old place, so the strip's diodes are removed rather than moved,
+# and the antenna repair after routing puts in what the new wires need.
 set strip {}
+set diodes 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     if {[[$inst getBBox] yMax] <= $edge} continue
     if {[$inst getPlacementStatus] ni {PLACED}} {
         error "[$inst getName] lies in the strip with status [$inst getPlacementStatus]"
     }
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        odb::dbInst_destroy $inst
+        incr diodes
+        continue
+    }
     lappend strip $inst
 }
-puts "revision B: [llength $strip] cells in the strip"
+puts "revision B: [llength $strip] cells in the strip to place again, $diodes antenna diodes removed"
 
 # OUTLINE
 foreach row [$block getRows] {
@@ -200,11 +208,14 @@ foreach pin $north_pins {
     set net [[$block findBTerm [lindex $pin 0]] getNet]
     dict set touched [$net getName] $net
 }
+# A net's wires lie inside its route guides, so a guide above the edge marks a net that may have wires there.
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [[$wire getBBox] yMax] > $edge} {
-        dict set touched [$net getName] $net
+    foreach guide [$net getGuides] {
+        if {[[$guide getBox] yMax] > $edge} {
+            dict set touched [$net getName] $net
+            break
+        }
     }
 }
 dict for {name net} $touched {
@@ -224,31 +235,6 @@ filler_placement $fill_cells
 global_connect
 detailed_route -output_drc $reports/revision_b.drc.rpt -verbose 1
 
-# ANTENNAS
-for {set round 1} {$round <= 3} {incr round} {
-    if {![check_antennas -report_file $reports/revision_b.antennas.$round.rpt]} break
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] 1
-    }
-    remove_fillers
-    global_route -start_incremental
-    repair_antennas sg13g2_antennanp -ratio_margin 30
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [dict exists $before [$inst getName]]} continue
-        set net [[$inst findITerm A] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental -allow_congestion
-    filler_placement $fill_cells
-    global_connect
-    detailed_route -output_drc $reports/revision_b.drc.rpt -verbose 1
-}
-
-estimate_parasitics -placement
-report_checks -scenes [get_scenes slow] -path_delay max -group_path_count 5 -fields {slew cap fanout} \
-    -digits 3 > $reports/revision_b.setup.rpt
-save_stage route
+# The antennas are repaired in a session of its own, since repair_antennas crashed (signal 11 in
+# setDiodeLoc) in the session that had made the global route of the touched nets.
+save_stage shrink

@@ -12,12 +12,13 @@ odb = "build/flow_b/final.odb"
 gds = "build/flow_b/final.gds"
 
 # REVISION A AS THE START
-# Only resizing and buffering may change the logic, the pins keep their edges and order, and the clock
-# tree keeps its cells, places and sinks.
+# Only resizing and buffering may change the logic, the pins keep their shapes, edges and order, and the
+# clock tree keeps its cells, places and sinks. The north pins move down with the edge at their own x.
 [frozen]
 start = "build/flow/final.odb"
-keep = ["logic", "pin_order", "clock_tree"]
-reason = "revision B keeps revision A's netlist, pins and clock tree, and only moves the north strip's cells"
+keep = ["logic", "pins", "pin_order", "clock_tree"]
+except = ["scan_mode", "scan_en", "scan_in*", "scan_out*"]
+reason = "revision B keeps revision A's netlist, pins and clock tree; the eighteen north pins move down by the strip's height, each at its own x"
 
 # MODES
 [[mode]]
@@ -57,9 +58,14 @@ modes = ["func", "bist"]
 reason = "rst_n is asynchronous, and both of its edges pass through the reset synchronizer before any other register sees them"
 
 # GOALS
-# At most 15% of revision A's 47,878 standard cells may move.
+# At most 15% of revision A's 47,878 standard cells may move, and a removed cell counts as moved.
 [[goal]]
 figure = "cells_moved"
+max = 7181
+
+[[goal]]
+figure = "cells_displaced"
+value = "cells_moved + cells_removed"
 max = 7181
 
 # The outline of revision B: revision A's die less the strip of 56.7 um.
