@@ -143,6 +143,9 @@ module bistre_mcc_tb;
   int          latency_max = 0;
   int          first_access_delay = 0;
   int          bist_length = 0;
+  bit          east_taken = 1'b0;
+  int          east_edge = 0;       // edge of the latest east transfer
+  int          east_position = 0;   // pixel position of that transfer, -1 for a reply
 
   // Values sampled at the previous edge
   logic        rst_n_before = 1'b1;
@@ -295,6 +298,7 @@ module bistre_mcc_tb;
   always @(posedge clk) begin
     edge_count++;
     west_taken = 1'b0;
+    east_taken = 1'b0;
 
     // A reset that starts in scan mode has cleared the registers directly, so the block is in reset from edge E.
     if (!rst_n && rst_n_before) begin
@@ -466,10 +470,21 @@ module bistre_mcc_tb;
       end
     end
 
+    // A word may be offered only once the read or the zone behind it has been taken
+    if (fp_valid && (!fp_valid_before || fp_ready_before) && !in_reset) begin
+      if (fp_tag == REPLY && expected_replies.size() == 0)
+        error($sformatf("reply %h offered with no read outstanding", fp_data));
+      if (fp_tag != REPLY && expected_pixels.size() == 0)
+        error($sformatf("pixel %h tag %b offered with no zone outstanding", fp_data, fp_tag));
+    end
+
     if (!(fp_valid && fp_ready))
       return;
 
     last_progress = edge_count;
+    east_taken = 1'b1;
+    east_edge = edge_count;
+    east_position = -1;
     if (fp_tag == REPLY) begin
       if (expected_replies.size() == 0) begin
         error($sformatf("reply %h with no read outstanding", fp_data));
@@ -489,6 +504,7 @@ module bistre_mcc_tb;
     line = expected_pixels.pop_front();
     zone = int'(pixel_lines[line][47:32]);
     position = line - zone_line[zone];
+    east_position = position;
     tag = position == 0 ? FIRST_PIXEL : position == ZONE_PIXELS - 1 ? LAST_PIXEL : 2'b00;
     if (fp_data != pixel_lines[line][31:0] || fp_tag != tag)
       error($sformatf("zone %0d pixel %0d: expected %h tag %b, seen %h tag %b",
@@ -517,13 +533,16 @@ module bistre_mcc_tb;
 
   // SINK
   int stall_left = 0;
+  bit sink_held = 1'b0;  // the run drives fp_ready itself
 
   always @(negedge clk) begin
-    if (stall_left > 0)
-      stall_left--;
-    else if (long_stalls && $urandom_range(2999) == 0)
-      stall_left = $urandom_range(3000, 300);
-    fp_ready = stall_left == 0 && $urandom_range(99) < ready_percent;
+    if (!sink_held) begin
+      if (stall_left > 0)
+        stall_left--;
+      else if (long_stalls && $urandom_range(2999) == 0)
+        stall_left = $urandom_range(3000, 300);
+      fp_ready = stall_left == 0 && $urandom_range(99) < ready_percent;
+    end
   end
 
   // SOURCE
@@ -621,24 +640,35 @@ module bistre_mcc_tb;
     source_busy = 1'b0;
   endtask
 
-  // Plays the image beats of the zones with reset offsets in turn, skipping everything else
+  // Index of the zone's next image beat in the case, from item onwards
+  function automatic int next_beat(input int zone, input int item);
+    int i = item;
+    while (i <= zone_last_item[zone] && (stimulus[i][95:88] != OP_BEAT || int'(stimulus[i][79:64]) != zone))
+      i++;
+    return i;
+  endfunction
+
+  task automatic present_beat(input int zone, input int item);
+    present(stimulus[item][85:80], stimulus[item][63:0], zone, 1'b0, 32'd0);
+  endtask
+
+  // Plays the image beats of one zone, skipping everything else, until the end or a jump
+  task automatic play_zone(input int zone, output bit jumped);
+    jumped = 1'b0;
+    for (int i = next_beat(zone, zone_first_item[zone]); i <= zone_last_item[zone] && !jumped; i = next_beat(zone, i + 1)) begin
+      bubble();
+      present_beat(zone, i);
+      wait_taken(jumped);
+    end
+  endtask
+
+  // Plays the zones with reset offsets in turn
   task automatic replay(input int count);
-    int  zone;
-    bit  jumped;
+    bit jumped;
 
     source_busy = 1'b1;
-    for (int n = 0; n < count; n++) begin
-      zone = plain_zones[n % plain_zones.size()];
-      for (int i = zone_first_item[zone]; i <= zone_last_item[zone]; i++) begin
-        if (stimulus[i][95:88] != OP_BEAT || int'(stimulus[i][79:64]) != zone)
-          continue;
-        bubble();
-        present(stimulus[i][85:80], stimulus[i][63:0], zone, 1'b0, 32'd0);
-        wait_taken(jumped);
-        if (jumped)
-          break;
-      end
-    end
+    for (int n = 0; n < count; n++)
+      play_zone(plain_zones[n % plain_zones.size()], jumped);
     withdraw();
     source_busy = 1'b0;
   endtask
@@ -691,6 +721,124 @@ module bistre_mcc_tb;
       @(negedge clk);
     repeat (200)
       @(negedge clk);
+  endtask
+
+  // HANDSHAKE POINTS
+  // Each point says what the streams do at edge E.
+  typedef enum int {
+    STREAMS_IDLE,  // nothing offered or in flight on either stream
+    WEST_IDLE,     // bf_valid low from E - 2 to E in mid-zone, a read offered at E + 1
+    WEST_REFUSED,  // bf_valid high and bf_ready low, with the reply queue full
+    WEST_ACCEPT,   // a beat taken at E, an offset write offered at E + 1
+    WEST_AFTER,    // a beat taken at E - 1, bf_valid low at E and E + 1
+    EAST_IDLE,     // fp_valid low between pixels, the last one taken at E - 4 or earlier
+    EAST_REFUSED,  // a pixel offered with fp_ready low at E and E + 1
+    EAST_ACCEPT,   // a pixel taken at E
+    EAST_AFTER     // an even pixel taken at E - 1, its odd neighbour next
+  } handshake_point;
+
+  task automatic start_reset();
+    fork
+      pulse_reset(1'b0);
+    join_none
+  endtask
+
+  // Read at a falling edge, so it describes the coming edge
+  function automatic bit east_point(input handshake_point point);
+    case (point)
+      EAST_IDLE: return !fp_valid && expected_pixels.size() > 0 && edge_count - east_edge >= 3;
+      EAST_REFUSED, EAST_ACCEPT: return fp_valid && fp_tag != REPLY;
+      EAST_AFTER: return east_taken && east_position >= 0 && east_position % 2 == 0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // Plays the zone until the given number of beats is taken, starts a reset so that edge E meets the point, and
+  // returns at the falling edge before E + 2 with the source withdrawn. fp_ready is left low after a refused point.
+  // A read or write taken at E + 1 must leave no trace once the block is out of reset.
+  task automatic reset_at_point(input handshake_point point, input int zone, input int beats);
+    int item = next_beat(zone, zone_first_item[zone]);
+    int slot = 0;
+    bit jumped;
+
+    for (int n = 0; n < beats; n++) begin
+      present_beat(zone, item);
+      wait_taken(jumped);
+      item = next_beat(zone, item + 1);
+    end
+
+    case (point)
+      STREAMS_IDLE: begin
+        start_reset();
+        @(negedge clk);
+      end
+
+      WEST_IDLE: begin
+        withdraw();
+        repeat (2)
+          @(negedge clk);
+        start_reset();
+        @(negedge clk);
+        present(READ_TAG, {24'd0, 8'd0, 32'd0}, NO_ZONE, 1'b1, offset_reply(0, -15));
+      end
+
+      // Reads wait in the reply queue while fp_ready is low, until bf_ready falls
+      WEST_REFUSED: begin
+        fp_ready = 1'b0;
+        present(READ_TAG, {24'd0, 8'(slot), 32'd0}, NO_ZONE, 1'b1, offset_reply(slot, 2 * slot - 15));
+        while (bf_ready) begin
+          @(negedge clk);
+          if (west_taken) begin
+            slot++;
+            if (slot == 16)
+              fatal("bf_ready still high with sixteen reads taken and fp_ready low");
+            present(READ_TAG, {24'd0, 8'(slot), 32'd0}, NO_ZONE, 1'b1, offset_reply(slot, 2 * slot - 15));
+          end
+        end
+        start_reset();
+        @(negedge clk);
+      end
+
+      WEST_ACCEPT: begin
+        present_beat(zone, item);
+        while (!bf_ready)
+          @(negedge clk);
+        start_reset();
+        @(negedge clk);
+        present(WRITE_TAG, {24'd0, 8'd3, 32'd77}, NO_ZONE, 1'b0, 32'd0);
+      end
+
+      WEST_AFTER: begin
+        withdraw();
+        start_reset();
+        @(negedge clk);
+      end
+
+      // The source goes on with the zone until the east stream reaches the point
+      default: begin
+        present_beat(zone, item);
+        while (!east_point(point)) begin
+          @(negedge clk);
+          if (west_taken) begin
+            item = next_beat(zone, item + 1);
+            if (item > zone_last_item[zone])
+              fatal($sformatf("zone %0d ended before the east stream reached %s", zone, point.name()));
+            present_beat(zone, item);
+          end
+        end
+        if (point == EAST_REFUSED)
+          fp_ready = 1'b0;
+        start_reset();
+        @(negedge clk);
+        if (west_taken) begin
+          item = next_beat(zone, item + 1);
+          present_beat(zone, item);
+        end
+      end
+    endcase
+
+    @(negedge clk);
+    withdraw();
   endtask
 
   // SCAN MODE
@@ -750,8 +898,9 @@ module bistre_mcc_tb;
   endtask
 
   task automatic run_reset();
-    int    beats;
-    bit    jump;
+    int             beats;
+    bit             jump;
+    handshake_point point;
     string source_action [2] = '{"going on", "moved to the next zone"};
 
     // Reset points of the case, with the source going on
@@ -800,6 +949,29 @@ module bistre_mcc_tb;
     replay(5);
     check_first_access("beat after leaving scan mode");
     drain();
+
+    // Resets at each point of a handshake, in the third zone while the second drains. Each is followed by an access
+    // offered from edge E + 2, fp_ready high at once and two whole zones. After a west point the access is a read of
+    // STATUS, so that a beat kept from before the reset would show as a second reply.
+    sink_held = 1'b1;
+    fp_ready = 1'b1;
+    check_latency = 1'b1;
+    for (int index = 0; index < point.num(); index++) begin
+      point = handshake_point'(index);
+      beats = point == STREAMS_IDLE ? 0 : $urandom_range(3000, 200);
+      $display("reset at %s after %0d beats of a zone", point.name(), beats);
+      reset_at_point(point, plain_zones[0], beats);
+      fp_ready = 1'b1;
+      if (point inside {[WEST_IDLE:WEST_AFTER]})
+        register_access(READ_TAG, STATUS_ADDRESS, 32'd0, {STATUS_ADDRESS, 24'd0});
+      play_zone(plain_zones[0], jump);
+      check_first_access({"first access after a reset at ", point.name()});
+      register_access(READ_TAG, STATUS_ADDRESS, 32'd0, {STATUS_ADDRESS, 8'd0, 16'd1});
+      play_zone(plain_zones[1], jump);
+      withdraw();
+    end
+    drain();
+    sink_held = 1'b0;
   endtask
 
   // Each round starts from reset, so the case's replies and zones hold again

@@ -15,6 +15,7 @@ own_checks_final:
 	@failed=""; \
 	$(call final_check,check_scan_shift_final FINAL_NETLIST=$(FINAL_NETLIST) SCAN_FINAL_BUILD=$(FINAL_CHECKS_BUILD)/scan_shift) \
 	$(call final_check,check_four_state_netlist FINAL_NETLIST=$(FINAL_NETLIST) CHECKS_BUILD=$(FINAL_CHECKS_BUILD)) \
+	$(call final_check,check_reset_netlist FINAL_NETLIST=$(FINAL_NETLIST) RESET_BUILD=$(FINAL_CHECKS_BUILD)/reset) \
 	$(call final_check,check_clock CTS_DB=$(FINAL_DB) CLOCK_BUILD=$(FINAL_CHECKS_BUILD)/clock) \
 	$(call final_check,check_floorplan PLACED_DB=$(FINAL_DB) CHECKS_BUILD=$(FINAL_CHECKS_BUILD)) \
 	if [ -n "$$failed" ]; then echo "FAIL own_checks_final:$$failed"; exit 1; fi; \
@@ -42,6 +43,7 @@ own_checks_final_b:
 	@failed=""; \
 	$(call final_check,check_scan_shift_final FINAL_NETLIST=$(FINAL_NETLIST_B) SCAN_FINAL_BUILD=$(FINAL_CHECKS_BUILD_B)/scan_shift) \
 	$(call final_check,check_four_state_netlist FINAL_NETLIST=$(FINAL_NETLIST_B) CHECKS_BUILD=$(FINAL_CHECKS_BUILD_B)) \
+	$(call final_check,check_reset_netlist FINAL_NETLIST=$(FINAL_NETLIST_B) RESET_BUILD=$(FINAL_CHECKS_BUILD_B)/reset) \
 	$(call final_check,check_clock CTS_DB=$(FINAL_DB_B) CLOCK_BUILD=$(FINAL_CHECKS_BUILD_B)/clock) \
 	$(call final_check,check_floorplan_b) \
 	if [ -n "$$failed" ]; then echo "FAIL own_checks_final_b:$$failed"; exit 1; fi; \
