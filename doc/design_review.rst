@@ -69,7 +69,7 @@ First review
      - An asynchronous reset assertion changed ``bf_ready`` and ``fp_valid`` inside the neighbours' setup window, losing or repeating beats.
      - serious
      - Both edges of ``rst_n`` pass through the synchronizer, and the minimum reset length is given in cycles.
-     - ``reset``: minimum-length resets alone and in mid-traffic, with an access in the first cycle after release
+     - ``reset``: resets of exactly four edges alone and at every point of a ``bf_*`` and an ``fp_*`` handshake, with an access at edge F+5; ``check_reset`` repeats it from random register and memory states on the RTL and each final netlist
    * - R12
      - Entering BIST, a beat taken on the release edge was written in the cycle after ``*_BIST_EN`` rose. Leaving BIST, the asynchronous clear dropped ``*_BIST_EN`` right after an access.
      - serious
@@ -103,6 +103,71 @@ Second reading
      - serious
      - ``fp_tag`` 01 marks the first pixel of a zone, and the frame packer discards an unfinished zone when it sees it.
      - ``reset``: a reset during a zone's output, then complete zones
+
+Review of revision B
+--------------------
+
+Revision B's plan was reviewed by a reviewer who had no part in it and was given the requirements and the plan. The covering runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The strip's 600 cells (about 12,000 um2) can only go to V1, V2 and ch3 below the new edge, since the macros reach to within 3 um of it. V2's north part holds about 45,000 um2 of rows under a 20% cap in A, and legalization without a density term can fill it to about 38%, bringing back the vertical overflow that the cap was set against.
+     - serious
+     - Measured on the placed revision B before routing: V1's north part goes from 20.5% to 25.4%, V2's from 11.3% to 20.7% and ch3 from 22.6% to 26.9%, because the quadratic targets spread over V1, V2 and ch3 and the legalizer takes gaps that fit. No cap was added.
+     - Global route of revision B's touched nets without overflow and its detailed route to 0 violations (run ``revision_b_first``)
+   * - B2
+     - Moved flops keep their fixed clock buffer. A flop moved 300 um or more from it sees more clock slew and insertion, with 35 ps of skew margin in A (own check 0.565 ns), and an ECO clock buffer would break the frozen clock tree.
+     - serious
+     - Flops are pulled towards their clock buffer by their clock net in the quadratic system, the frozen comparison keeps the clock tree, and B's own clock check judges insertion, skew and slew at every sink.
+     - Own clock check on B's final database, sign-off ``clocks`` and ``frozen`` in B's configuration
+   * - B3
+     - PlaceRow keeps the cells' order, so a new cell whose target falls inside a run of abutting cells pushes them whatever their weight (a 16.8 um flop at x' = 103 between cells at 100 and 104 moves three cells by up to 11 um).
+     - minor
+     - The cost of such a row includes the pushed neighbours, so a nearby row with a gap usually wins. The pushes count as moved cells within the budget.
+     - Moved-cell count of the revision B script (135 pushed cells in ``revision_b_first``)
+   * - B4
+     - A goal on moved cells alone leaves out removed cells, and fill removed and put back would count many times the budget if it were counted.
+     - minor
+     - A second goal holds moved plus removed cells to 7,181. Sign-off leaves fill out of both figures.
+     - Sign-off ``goals`` and ``frozen`` figures of B's configuration
+   * - B5
+     - Keeping only the pin order lets a west pin move one slot along its edge unnoticed.
+     - minor
+     - The frozen comparison keeps the pin shapes too, with only the eighteen north pins excepted.
+     - Sign-off ``frozen`` of B's configuration
+   * - B6
+     - Run literally unchanged, A's ECO and final stages write A's final database, which is B's frozen start, so B would be compared with itself.
+     - minor
+     - B builds into ``build/flow_b`` and reads A's final database only. Its feed points go to a file of their own.
+     - ``make revision_b``
+   * - B7
+     - A's utilization band of 47% to 53% fails B's 55.2%.
+     - minor
+     - B's floorplan check holds 53% to 59%.
+     - ``check_floorplan_b`` on B's final database
+   * - B8
+     - The rail on B's new edge exists only over V1 and V2, so most TopMetal1 straps end over a north bank or ``u_corr1_2`` with no rail under them.
+     - minor
+     - Every strap ends 0.22 um (0.63 um for the rail's own net) above the new core edge, as pdngen ends them at A's edge, and the grid check confirms that each net is in one piece.
+     - ``check_power_grid`` in the revision B script, sign-off ``grid`` and ``ir``
+   * - B9
+     - A strip diode placed by quadratic placement lands about 370 um from the input that it protects, and moved loads of a shared tie cell can end up far apart.
+     - minor
+     - Each strip diode is legalized next to the cell whose pin it protected (the nearest pin on its net in A), and the antenna repair after routing adds what the new wires need. Removing the diodes instead made repair_antennas crash, since it names new diodes by count. Tie cells are placed with their loads and not shared again.
+     - Sign-off ``antenna`` of B and the antenna check in the revision B script
+   * - B10
+     - The plan justified the quadratic system by a net from every strip cell to a fixed cell, which fails for a tie cell whose loads all sit in the strip, and gave a 32-pin filter that removes nothing.
+     - none
+     - The plan now states the condition per group of joined cells (a flop's clock net always reaches its fixed clock buffer) and that the filter is a guard only.
+     - ``check_strip_place``: a group without an anchor is an error
 
 Weaknesses still open
 ---------------------

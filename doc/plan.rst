@@ -341,7 +341,7 @@ What stays and what moves
 The strip's cells
 ~~~~~~~~~~~~~~~~~
 
-In ``signoff_seventh`` the strip holds 600 standard cells, all in the windows above V1 and V2: 133 scan flops, 125 tie cells, 23 antenna diodes and 319 buffers and gates. Fill cells are removed first and inserted again at the end. The 23 diodes protect pins near their old places, so they are removed rather than moved, and the antenna repair after routing adds what the new wires need.
+In ``signoff_seventh`` the strip holds 600 standard cells, all in the windows above V1 and V2: 133 scan flops, 125 tie cells, 23 antenna diodes and 319 buffers and gates. Fill cells are removed first and inserted again at the end. Each of the 23 diodes protects the pin nearest to it, so it is legalized next to that pin's cell rather than where the pull of its net would put it. The antenna repair after routing adds what the new wires need.
 
 - Quadratic placement puts the strip's cells at the point where the pulls of their nets cancel, with every other cell, macro and pin as a fixed anchor (placement foundations, chapter 3, "Quadratic placement"). A net of p pins is a clique of weight 1/(p-1). A net of more than 32 pins would be left out, since it would pull its cells to its middle, but after A's fanout repair no signal net has more than nine pins. Every group of strip cells joined by nets reaches a fixed cell, at least through a flop's clock net to its fixed clock buffer, so Q is positive definite and the solution is unique. It still clumps where many cells share anchors (section 3.8), which the legalization then spreads.
 - The targets are legalized one cell at a time in order of x into the row segments below the new edge by the Abacus procedure (Abacus reference, chapter 2, "PlaceRow: one row as a quadratic program"). The cells already in a segment take part with their present x as their wish and ten times the weight of a new cell. PlaceRow keeps the order of the cells, so a new cell whose target falls inside a run of abutting cells pushes them, whatever their weight, and a gap a few microns away in the same row is not used. Such a row is costly, so a nearby row with a gap at the target usually wins. Clock cells and other fixed cells split a segment. Rows are tried outwards from the target until the vertical cost alone exceeds the best trial.

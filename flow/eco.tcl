@@ -407,13 +407,27 @@ report_checks -scenes [get_scenes slow] -path_delay max -group_path_count 5 -fie
 report_checks -scenes [get_scenes fast] -path_delay min -group_path_count 5 -fields {slew cap} \
     -digits 3 > $reports/eco.before.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco.before.electrical.rpt
-for {set round 1} {$round <= $eco_rounds && ![is_clean $state]} {incr round} {
+
+# A round's incremental route can take back part of its own hold repair. In one build the second round left
+# beat_data[18] into u_asc0 at -0.007 ns fast, after +0.008 ns in the first, so one more round follows
+# while hold alone is short.
+proc hold_alone_short {state} {
+    global eco_hold_margin
+    expr {[dict get $state setup_slow] >= 0 && [dict get $state setup_fast] >= 0
+        && [dict get $state slew] == 0 && [dict get $state capacitance] == 0 && [dict get $state fanout] == 0
+        && min([dict get $state hold_slow], [dict get $state hold_fast]) < $eco_hold_margin / 2}
+}
+set round_limit $eco_rounds
+for {set round 1} {$round <= $round_limit && ![is_clean $state]} {incr round} {
     repair_round $round
     estimate_parasitics -placement
     extract_routed $build/eco/round$round.spef
     set state [eco_state]
     write_state $channel "round $round" $state
     flush $channel
+    if {$round == $eco_rounds && [hold_alone_short $state]} {
+        set round_limit [expr {$eco_rounds + 1}]
+    }
 }
 close $channel
 

@@ -31,24 +31,39 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # STRIP CELLS
-# An antenna diode protects a pin near its old place, so the strip's diodes are removed rather than moved,
-# and the antenna repair after routing puts in what the new wires need.
+# An antenna diode protects the pin nearest to it, so it follows that pin's cell rather than the pull of its
+# net. The diodes are kept, since repair_antennas names new ones by count and crashed (signal 11) when
+# removed diodes had left gaps in the names.
 set strip {}
-set diodes 0
+set diodes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     if {[[$inst getBBox] yMax] <= $edge} continue
     if {[$inst getPlacementStatus] ni {PLACED}} {
         error "[$inst getName] lies in the strip with status [$inst getPlacementStatus]"
     }
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-        odb::dbInst_destroy $inst
-        incr diodes
-        continue
-    }
     lappend strip $inst
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    set diode [$inst findITerm A]
+    lassign [$inst getLocation] x y
+    set protected ""
+    set distance ""
+    foreach iterm [[$diode getNet] getITerms] {
+        set cell [$iterm getInst]
+        if {$iterm eq $diode || [[$cell getMaster] getName] eq "sg13g2_antennanp"} continue
+        lassign [$cell getLocation] pin_x pin_y
+        set here [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$distance eq "" || $here < $distance} {
+            set distance $here
+            set protected $cell
+        }
+    }
+    if {$protected eq ""} {
+        error "antenna diode [$inst getName] protects no pin"
+    }
+    lappend diodes $inst $protected
 }
-puts "revision B: [llength $strip] cells in the strip to place again, $diodes antenna diodes removed"
+puts "revision B: [llength $strip] cells in the strip, [expr {[llength $diodes] / 2}] of them antenna diodes"
 
 # OUTLINE
 foreach row [$block getRows] {
@@ -162,6 +177,16 @@ puts "revision B: $removed supply shapes removed, $shortened straps shortened to
 # STRIP CELLS PLACED AGAIN
 source flow/strip_place.tcl
 set targets [quadratic_place $strip $edge]
+foreach {diode protected} $diodes {
+    set name [$protected getName]
+    if {[dict exists $targets $name]} {
+        set target [dict get $targets $name]
+    } else {
+        set box [$protected getBBox]
+        set target [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    }
+    dict set targets [$diode getName] $target
+}
 abacus_legalize $targets $edge
 check_placement -verbose -report_file_name $reports/revision_b.check_placement.rpt
 foreach net {VDD VSS} {
