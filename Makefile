@@ -200,17 +200,32 @@ feed_points_b: $(B_BUILD)/route.odb
 	FEED_DB=$(B_BUILD)/route.odb FEED_OUT=signoff/feed_points_b.toml $(OPENROAD) -log $(B_BUILD)/logs/feed_points.log flow/feed_points.tcl
 
 # Everything that changed is rebuilt up to the GDS of both revisions, then the sign-off command and the own
-# checks run on the final files of each. All four run even when another fails, and the target fails if any
-# did. SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+# checks run on the final files of each. Every part runs even when another fails, each revision's result is
+# kept in its build folder, and the target fails if any part did. With make -j2, revision A is signed off
+# while B is built. The sign-off runs take a lock, so that only one runs at a time and each renews its own
+# rows of runs/signoff.csv when SIGNOFF_ARGS=--record.
 SIGNOFF_ARGS ?=
+SIGNOFF_LOCK := build/signoff.lock
 
-signoff: $(BUILD)/final.gds $(B_BUILD)/final.gds
-	@status=0; \
-	signoff run signoff/bistre_mcc.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own_checks_final || status=1; \
-	signoff run signoff/bistre_mcc_b.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own_checks_final_b || status=1; \
-	exit $$status
+.PHONY: signoff_a signoff_b
+
+signoff: signoff_a signoff_b
+	@cat $(BUILD)/signoff.result $(B_BUILD)/signoff.result
+	@! grep -q FAIL $(BUILD)/signoff.result $(B_BUILD)/signoff.result
+
+signoff_a: $(BUILD)/final.gds
+	@status=PASS; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/bistre_mcc.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=FAIL; \
+	echo "$$status signoff bistre_mcc" > $(BUILD)/signoff.result; \
+	$(MAKE) --no-print-directory own_checks_final && echo "PASS own_checks_final" >> $(BUILD)/signoff.result \
+	    || echo "FAIL own_checks_final" >> $(BUILD)/signoff.result
+
+signoff_b: $(B_BUILD)/final.gds
+	@status=PASS; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/bistre_mcc_b.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=FAIL; \
+	echo "$$status signoff bistre_mcc_b" > $(B_BUILD)/signoff.result; \
+	$(MAKE) --no-print-directory own_checks_final_b && echo "PASS own_checks_final_b" >> $(B_BUILD)/signoff.result \
+	    || echo "FAIL own_checks_final_b" >> $(B_BUILD)/signoff.result
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.stamp $(BUILD)/synth.v $(BUILD)/scan_chains.txt $(BUILD)/reports $(BUILD)/logs
