@@ -121,7 +121,7 @@ Revision B's plan was reviewed by a reviewer who had no part in it and was given
    * - B1
      - The strip's 600 cells (about 12,000 um2) can only go to V1, V2 and ch3 below the new edge, since the macros reach to within 3 um of it. V2's north part holds about 45,000 um2 of rows under a 20% cap in A, and legalization without a density term can fill it to about 38%, bringing back the vertical overflow that the cap was set against.
      - serious
-     - Measured on the placed revision B before routing: V1's north part goes from 20.5% to 25.4%, V2's from 11.3% to 20.7% and ch3 from 22.6% to 26.9%, because the quadratic targets spread over V1, V2 and ch3 and the legalizer takes gaps that fit. No cap was added.
+     - Measured on the placed revision B before routing: V1's north part goes from 20.5% to 25.6%, V2's from 11.3% to 20.7% and ch3 from 22.6% to 26.8%, because the quadratic targets spread over V1, V2 and ch3 and the legalizer takes gaps that fit. No cap was added.
      - Global route of revision B's touched nets without overflow and its detailed route to 0 violations (run ``revision_b_first``)
    * - B2
      - Moved flops keep their fixed clock buffer. A flop moved 300 um or more from it sees more clock slew and insertion, with 35 ps of skew margin in A (own check 0.565 ns), and an ECO clock buffer would break the frozen clock tree.
@@ -132,7 +132,7 @@ Revision B's plan was reviewed by a reviewer who had no part in it and was given
      - PlaceRow keeps the cells' order, so a new cell whose target falls inside a run of abutting cells pushes them whatever their weight (a 16.8 um flop at x' = 103 between cells at 100 and 104 moves three cells by up to 11 um).
      - minor
      - The cost of such a row includes the pushed neighbours, so a nearby row with a gap usually wins. The pushes count as moved cells within the budget.
-     - Moved-cell count of the revision B script (135 pushed cells in ``revision_b_first``)
+     - Moved-cell count of the revision B script (156 pushed cells in ``revision_b_first``)
    * - B4
      - A goal on moved cells alone leaves out removed cells, and fill removed and put back would count many times the budget if it were counted.
      - minor
