@@ -207,7 +207,15 @@ feed_points_b: $(B_BUILD)/route.odb
 SIGNOFF_ARGS ?=
 SIGNOFF_LOCK := build/signoff.lock
 
-.PHONY: signoff_a signoff_b
+.PHONY: signoff_a signoff_b release
+
+# A release run compares its figures with runs/signoff.csv and refuses to write it, so the record comes from
+# make signoff SIGNOFF_ARGS=--record first.
+release: $(BUILD)/final.gds $(B_BUILD)/final.gds
+	@status=0; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/bistre_mcc.toml -j $(THREADS) --release || status=1; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/bistre_mcc_b.toml -j $(THREADS) --release || status=1; \
+	exit $$status
 
 signoff: signoff_a signoff_b
 	@cat $(BUILD)/signoff.result $(B_BUILD)/signoff.result
