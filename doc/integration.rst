@@ -1,28 +1,82 @@
 Integration notes
 =================
 
-Bistre-MCC is delivered as a hard block, ``bistre_mcc``, with its GDS, a LEF abstract, Liberty timing models for each mode at the slow and fast corners, the final netlist, SPEF and the SDC of each mode. ``make views`` writes them into ``build/flow/views``. Revision B is to keep the netlist and the pin order on an outline shorter by the north strip, and is not built yet.
+Bistre-MCC is delivered as a hard block, ``bistre_mcc``, in two revisions with the same netlist, pins and clock tree. Revision A is the full outline. Revision B gives up a 56.7 um strip at the north edge and is built from A's final database. For each revision ``make views`` writes the GDS, a LEF abstract, Liberty timing models for each mode at the slow and fast corners, the final netlist, the SPEF of each corner and the SDC of each mode, into ``build/flow/views`` (A) and ``build/flow_b/views`` (B). B's folder also holds the list of its moved cells against A.
 
-The timing models are written one corner per session from the block's own extraction with the kit's rules, which hold one process corner, so their wire delays at the slow corner are about 12% lighter than sign-off's. They also count the SDC's ``sg13g2_buf_4`` driver on ``clk`` into every arc. The SPEF is that same extraction.
+Outline
+-------
 
-Placement in the chip
----------------------
+=========================  ======================  ======================
+Figure                     Revision A              Revision B
+=========================  ======================  ======================
+Die (um)                   2,532.96 x 1,587.60     2,532.96 x 1,530.90
+Core (um)                  2,513.76 x 1,572.48     2,513.76 x 1,515.78
+Standard cells             47,858                  47,923
+Utilization                49.7%                   55.3%
+=========================  ======================  ======================
 
-- The beamformer abuts the west edge. Its stream pins (``bf_*``) sit in the mouth of the central channel and its outputs must reach them within 4.5 ns of the clock, counted from the mean clock arrival at the block's port registers.
-- The frame packer sits east, across a routing channel. The ``fp_*`` pins sit in the mouth of the central channel on the east edge, with 5.7 ns outside the block.
-- ``clk``, ``rst_n`` and the BIST pins enter from the south, at the V2 column. The scan pins are on the north edge, above V1 and V2.
-- The block's clock insertion is at most 3.0 ns at every sink, SRAM clock pins included, with skew within 0.6 ns, so that it balances with both neighbours.
+The core sits 9.60 um inside the die on the west and east and 7.56 um on the south and north. The die's lower left corner is the origin of every position below. The macros, the south, west and east pins and everything below y = 1,523.34 um that the strip's cells and their nets did not touch are the same in both revisions.
+
+Pins
+----
+
+Signal pins are 0.2 um wide and 0.72 um deep, on Metal3 for the west and east edges and on Metal2 for the south and north edges. Buses run in index order, from south to north on the side edges and from west to east on the others. Positions are pin centres.
+
+============================  =====  ======  ===============================  ==========
+Pins                          Edge   Layer   Position (um)                    Pitch (um)
+============================  =====  ======  ===============================  ==========
+``bf_data[0]`` to ``[63]``    west   Metal3  x 0.36, y 543.06 to 934.92       about 6.2
+``bf_tag[0]`` to ``[5]``      west   Metal3  x 0.36, y 941.22 to 972.30       about 6.2
+``bf_valid``, ``bf_ready``    west   Metal3  x 0.36, y 978.60 and 984.90
+``fp_data[0]`` to ``[31]``    east   Metal3  x 2,532.60, y 647.64 to 855.54   about 6.7
+``fp_tag[0]``, ``[1]``        east   Metal3  x 2,532.60, y 862.26 and 868.98
+``fp_valid``, ``fp_ready``    east   Metal3  x 2,532.60, y 875.70 and 882.42
+``clk``                       south  Metal2  x 1,681.44, y 0.36
+``rst_n``                     south  Metal2  x 1,692.00
+``bist_en``                   south  Metal2  x 1,702.56
+``bist_done``, ``bist_fail``  south  Metal2  x 1,712.64 and 1,723.20
+``scan_mode``, ``scan_en``    north  Metal2  x 730.08 and 744.96
+``scan_in[0]`` to ``[7]``     north  Metal2  x 759.84 to 864.48               about 14.9
+``scan_out[0]`` to ``[7]``    north  Metal2  x 1,679.52 to 1,725.12           about 6.5
+============================  =====  ======  ===============================  ==========
+
+The north pins sit at y 1,587.24 um in revision A and at y 1,530.54 um in revision B, at the same x.
+
+Clock
+-----
+
+The clock enters at ``clk`` on the south edge. The insertion delay from ``clk`` to the block's sinks, SRAM clock pins included, is given below for the neighbours' balancing. The figures are the project's own clock check on each final database of release 1.0 with its extracted wires, counting every sink.
+
+=========  =========================  =========================
+Corner     Revision A (ns)            Revision B (ns)
+=========  =========================  =========================
+slow       1.951 to 2.522             1.950 to 2.522
+typical    1.298 to 1.624             1.297 to 1.621
+fast       0.932 to 1.135             0.932 to 1.133
+=========  =========================  =========================
+
+The smallest insertion is at the SRAM clock pins, which the tree clocks about 0.3 ns ahead of the registers that drive them. The port registers sit near the mean arrival, and the port budgets count from it. Skew within the block is 0.572 ns (A) and 0.573 ns (B) at the slow corner by the own check, against the 0.6 ns limit.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps running north to south, 2.2 um wide at a pitch of 37.8 um per net. The chip feeds them where its own TopMetal2 straps cross them. The block draws nothing on TopMetal2, which stays free for the chip. The static drop limit of the chip is shared between the levels, and the block's own share is 36 mV (3% of 1.2 V) per rail at the crossings that the sign-off configuration names.
+The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps running north to south, 2.2 um wide at a pitch of 37.8 um per net, 66 for ``VDD`` and 67 for ``VSS``. In revision B they end 0.22 um (``VSS``) and 0.63 um (``VDD``) above the new core edge. The chip feeds them where its own TopMetal2 straps cross them. The block draws nothing on TopMetal2, which stays free for the chip.
 
-The drop analysis assumes that the chip's TopMetal2 straps run east to west over the block, one ``VDD`` and one ``VSS`` strap every 151.2 um, with the ``VSS`` strap half a pitch above the ``VDD`` strap, and that each crossing with a TopMetal1 strap of the same net is a via array that holds the supply. The feed points are written by ``make feed_points`` into the sign-off configuration. A chip grid with a wider pitch must be checked again with its own crossings.
+The drop analysis assumes that the chip's TopMetal2 straps run east to west over the block, one ``VDD`` and one ``VSS`` strap every 151.2 um, with the ``VSS`` strap half a pitch above the ``VDD`` strap, and that each crossing with a TopMetal1 strap of the same net is a via array that holds the supply. Both revisions keep ten crossings per strap, 660 for ``VDD`` and 670 for ``VSS``, written by ``make feed_points`` and ``make feed_points_b``. A chip grid with a wider pitch must be checked again with its own crossings.
+
+The chip's drop limit is shared between the levels, since their drops add. The block's share is 36 mV (3% of 1.2 V) per rail at those crossings, and sign-off measured 1.18 mV (A) and 1.26 mV (B) at the workload's power of 53.2 mW and 53.3 mW. The chip's grid down to the crossings takes the rest.
+
+Timing models
+-------------
+
+- The Liberty models are written one corner per session from the block's own extraction of the routed wires, with the kit's pattern rules, which hold one process corner. Sign-off scales that extraction by 1.12 at the slow corner and 0.88 at the fast one, and the models and the SPEF do the same, since both come from the flow's extraction made as sign-off makes it.
+- The SRAM timing comes from the kit's Liberty views at each corner. Nothing rests on an abstract or a typical-only view.
+- The models count the SDC's ``sg13g2_buf_4`` driver on ``clk`` into every arc.
+- The LEF abstract is written by OpenROAD from the final database, with every used layer blocked over the block.
 
 Reset and modes
 ---------------
 
-The clock must run during reset. ``rst_n`` may change at any time, and it must stay low for at least four clock cycles. ``bist_en`` selects the memory self-test and is taken only during reset, so it must be steady for the whole pulse and for two cycles after ``rst_n`` rises. The block leaves reset four edges after it samples ``rst_n`` high. A reset of this block alone drops the zone in progress and every queued pixel, and the frame packer must discard the unfinished zone when the next first-pixel tag arrives.
+The clock must run during reset. ``rst_n`` may change at any time, and it must stay low for at least four clock cycles. ``bist_en`` selects the memory self-test and is taken only during reset, so it must be steady for the whole pulse and for two cycles after ``rst_n`` rises. The block leaves reset four edges after it samples ``rst_n`` high, and the first beat can be taken at the fifth. A reset of this block alone drops the zone in progress and every queued pixel, and the frame packer must discard the unfinished zone when the next first-pixel tag arrives.
 
-Scan uses eight chains with ``scan_mode`` held high for the whole test and ``scan_en`` high for shift, at up to 25 MHz.
+Scan uses eight chains with ``scan_mode`` held high for the whole test and ``scan_en`` high for shift, at up to 25 MHz. Both revisions have the same chains in the same order.
