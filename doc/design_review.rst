@@ -107,7 +107,7 @@ Second reading
 Review of revision B
 --------------------
 
-Revision B's plan was reviewed by a reviewer who had no part in it and was given the requirements and the plan. The covering runs are recorded in ``runs/``.
+Revision B's plan was reviewed with only the requirements and the plan at hand, by a review that had no part in writing it. The covering runs are recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
