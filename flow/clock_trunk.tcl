@@ -268,7 +268,15 @@ proc build_trunk {name source_net source_x source_y loads step master} {
 # with 8 splits and its next trunk buffer, 9 loads.
 proc split_fanout {nets limit master} {
     set splits 0
-    foreach net [lsort -unique $nets] {
+
+    # Nets are taken in order of their names. A sort of the object handles themselves depends on where the
+    # objects lie in memory, which changes from run to run and gave the split buffers other numbers.
+    set by_name [dict create]
+    foreach net $nets {
+        dict set by_name [$net getName] $net
+    }
+    foreach name [lsort [dict keys $by_name]] {
+        set net [dict get $by_name $name]
         set loads {}
         set trunk 0
         foreach iterm [$net getITerms] {

@@ -2,7 +2,7 @@ source flow/common.tcl
 
 # The port budgets count from the mean clock arrival only once the tree is built.
 set ::clock_tree_built 1
-load_stage shrink
+load_stage $::env(ANTENNA_STAGE)
 source flow/wire_rc.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -10,7 +10,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ANTENNAS
 for {set round 1} {$round <= 3} {incr round} {
-    if {![check_antennas -report_file $reports/revision_b_antennas.$round.rpt]} break
+    if {![check_antennas -report_file $reports/antennas.$round.rpt]} break
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] 1
@@ -41,10 +41,10 @@ for {set round 1} {$round <= 3} {incr round} {
     global_route -end_incremental -allow_congestion
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $reports/revision_b_antennas.drc.rpt -verbose 1
+    detailed_route -output_drc $reports/antennas.drc.rpt -verbose 1
 }
 
 estimate_parasitics -placement
 report_checks -scenes [get_scenes slow] -path_delay max -group_path_count 5 -fields {slew cap fanout} \
-    -digits 3 > $reports/revision_b_antennas.setup.rpt
+    -digits 3 > $reports/antennas.setup.rpt
 save_stage route
