@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 DESIGN_JSON ?= design.json
 BUILD ?= build/flow
 
@@ -22,6 +22,26 @@ define stamp
 	@{ $(YOSYS) -V; openroad -version; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# STAGE TIME LIMITS
+# Minutes, about four times each stage's usual duration at 8 threads. A stage that passes its limit is
+# stopped and fails the build with its name.
+LIMIT_synth := 20
+LIMIT_floorplan := 10
+LIMIT_pdn := 10
+LIMIT_global_place := 15
+LIMIT_place := 15
+LIMIT_scan := 15
+LIMIT_cts := 30
+LIMIT_groute := 30
+LIMIT_route := 180
+LIMIT_eco := 240
+LIMIT_final := 60
+LIMIT_shrink := 60
+LIMIT_antennas := 90
+LIMIT_patch := 15
+LIMIT_edit := 120
+limit = flow/stage_limit.sh $(1) $(LIMIT_$(1))
 
 define check_modes
 	for mode in $(MODES); do \
@@ -50,20 +70,20 @@ $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) flow/settings.tcl flow/synth.tcl flow/abc.script)
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
-	$(YOSYS) -q -l $(BUILD)/logs/synth.log -c flow/synth.tcl
+	$(call limit,synth) $(YOSYS) -q -l $(BUILD)/logs/synth.log -c flow/synth.tcl
 
 # FLOORPLAN AND POWER GRID
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
 	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/floorplan.tcl)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
-	$(OPENROAD) -log $(BUILD)/logs/floorplan.log flow/floorplan.tcl
+	$(call limit,floorplan) $(OPENROAD) -log $(BUILD)/logs/floorplan.log flow/floorplan.tcl
 
 $(BUILD)/pdn.stamp: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/pdn.tcl)
 
 $(BUILD)/pdn.odb: $(BUILD)/pdn.stamp
-	$(OPENROAD) -log $(BUILD)/logs/pdn.log flow/pdn.tcl
+	$(call limit,pdn) $(OPENROAD) -log $(BUILD)/logs/pdn.log flow/pdn.tcl
 
 # PLACEMENT
 $(BUILD)/global_place.stamp: $(BUILD)/pdn.odb FORCE
@@ -71,14 +91,14 @@ $(BUILD)/global_place.stamp: $(BUILD)/pdn.odb FORCE
 
 # Placement stops at a constraint problem in any mode, each checked in a session of its own.
 $(BUILD)/global_place.odb: $(BUILD)/global_place.stamp
-	$(OPENROAD) -log $(BUILD)/logs/global_place.log flow/global_place.tcl
+	$(call limit,global_place) $(OPENROAD) -log $(BUILD)/logs/global_place.log flow/global_place.tcl
 	$(call check_modes,global_place)
 
 $(BUILD)/place.stamp: $(BUILD)/global_place.odb FORCE
 	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/place.tcl flow/fanout.tcl flow/check_mode.tcl)
 
 $(BUILD)/place.odb: $(BUILD)/place.stamp
-	$(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
+	$(call limit,place) $(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
 	$(call check_modes,place)
 
 # SCAN
@@ -86,7 +106,7 @@ $(BUILD)/scan.stamp: $(BUILD)/place.odb FORCE
 	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/scan_stitch.tcl flow/check_mode.tcl)
 
 $(BUILD)/scan.odb: $(BUILD)/scan.stamp
-	$(OPENROAD) -log $(BUILD)/logs/scan.log flow/scan_stitch.tcl
+	$(call limit,scan) $(OPENROAD) -log $(BUILD)/logs/scan.log flow/scan_stitch.tcl
 	$(call check_modes,scan)
 
 # CLOCK TREE
@@ -94,20 +114,20 @@ $(BUILD)/cts.stamp: $(BUILD)/scan.odb FORCE
 	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/cts.tcl flow/clock_trunk.tcl flow/cts_shift.tcl)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.stamp
-	$(OPENROAD) -log $(BUILD)/logs/cts.log flow/cts.tcl
+	$(call limit,cts) $(OPENROAD) -log $(BUILD)/logs/cts.log flow/cts.tcl
 
 # ROUTING
 $(BUILD)/groute.stamp: $(BUILD)/cts.odb FORCE
 	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/global_route.tcl flow/fanout.tcl)
 
 $(BUILD)/groute.odb: $(BUILD)/groute.stamp
-	$(OPENROAD) -log $(BUILD)/logs/groute.log flow/global_route.tcl
+	$(call limit,groute) $(OPENROAD) -log $(BUILD)/logs/groute.log flow/global_route.tcl
 
 $(BUILD)/route.stamp: $(BUILD)/groute.odb FORCE
 	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/detail_route.tcl)
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
-	$(OPENROAD) -log $(BUILD)/logs/route.log flow/detail_route.tcl
+	$(call limit,route) $(OPENROAD) -log $(BUILD)/logs/route.log flow/detail_route.tcl
 
 # TIMING ECO ON THE ROUTED DATABASE
 # Rounds of repair on the routed database, each on an extraction made as sign-off makes it, with unchanged
@@ -116,7 +136,7 @@ $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
 	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
-	$(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl
+	$(call limit,eco) $(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl
 
 # FINAL DATABASE, NETLIST AND GDS
 # FINAL_STAGE=route takes the views from the routed database, without the ECO.
@@ -127,8 +147,8 @@ $(BUILD)/final.stamp: $(BUILD)/$(FINAL_STAGE).odb FORCE
 	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/final.tcl flow/extract.tcl flow/stream.py)
 
 $(BUILD)/final.gds: $(BUILD)/final.stamp
-	$(OPENROAD) -log $(BUILD)/logs/final.log flow/final.tcl
-	$(KLAYOUT) -zz -r flow/stream.py -rd def_file=$(BUILD)/final.def -rd gds_file=$(BUILD)/final.part.gds \
+	$(call limit,final) $(OPENROAD) -log $(BUILD)/logs/final.log flow/final.tcl
+	$(call limit,final) $(KLAYOUT) -zz -r flow/stream.py -rd def_file=$(BUILD)/final.def -rd gds_file=$(BUILD)/final.part.gds \
 		-rd top=$(TOP) > $(BUILD)/logs/stream.log 2>&1 || { tail -20 $(BUILD)/logs/stream.log; exit 1; }
 	mv $(BUILD)/final.part.gds $@
 
@@ -144,28 +164,106 @@ $(B_BUILD)/shrink.stamp: $(BUILD)/final.gds FORCE
 	$(call stamp,$(BUILD)/final.odb $(FLOW_FILES) $(SDC_FILES) flow/revision_b.tcl flow/strip_place.tcl)
 
 $(B_BUILD)/shrink.odb: $(B_BUILD)/shrink.stamp
-	BUILD=$(B_BUILD) START_DB=$(BUILD)/final.odb $(OPENROAD) -log $(B_BUILD)/logs/shrink.log flow/revision_b.tcl
+	BUILD=$(B_BUILD) START_DB=$(BUILD)/final.odb $(call limit,shrink) $(OPENROAD) -log $(B_BUILD)/logs/shrink.log flow/revision_b.tcl
 
 $(B_BUILD)/route.stamp: $(B_BUILD)/shrink.odb FORCE
-	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/revision_b_antennas.tcl)
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/antennas.tcl)
 
 $(B_BUILD)/route.odb: $(B_BUILD)/route.stamp
-	BUILD=$(B_BUILD) $(OPENROAD) -log $(B_BUILD)/logs/route.log flow/revision_b_antennas.tcl
+	BUILD=$(B_BUILD) ANTENNA_STAGE=shrink $(call limit,antennas) $(OPENROAD) -log $(B_BUILD)/logs/route.log flow/antennas.tcl
 
 $(B_BUILD)/eco.stamp: $(B_BUILD)/route.odb FORCE
 	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
 
 $(B_BUILD)/eco.odb: $(B_BUILD)/eco.stamp
-	BUILD=$(B_BUILD) $(OPENROAD) -log $(B_BUILD)/logs/eco.log flow/eco.tcl
+	BUILD=$(B_BUILD) $(call limit,eco) $(OPENROAD) -log $(B_BUILD)/logs/eco.log flow/eco.tcl
 
 $(B_BUILD)/final.stamp: $(B_BUILD)/eco.odb FORCE
 	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/final.tcl flow/extract.tcl flow/stream.py)
 
 $(B_BUILD)/final.gds: $(B_BUILD)/final.stamp
-	BUILD=$(B_BUILD) FINAL_STAGE=eco $(OPENROAD) -log $(B_BUILD)/logs/final.log flow/final.tcl
-	$(KLAYOUT) -zz -r flow/stream.py -rd def_file=$(B_BUILD)/final.def -rd gds_file=$(B_BUILD)/final.part.gds \
+	BUILD=$(B_BUILD) FINAL_STAGE=eco $(call limit,final) $(OPENROAD) -log $(B_BUILD)/logs/final.log flow/final.tcl
+	$(call limit,final) $(KLAYOUT) -zz -r flow/stream.py -rd def_file=$(B_BUILD)/final.def -rd gds_file=$(B_BUILD)/final.part.gds \
 		-rd top=$(TOP) > $(B_BUILD)/logs/stream.log 2>&1 || { tail -20 $(B_BUILD)/logs/stream.log; exit 1; }
 	mv $(B_BUILD)/final.part.gds $@
+
+# RELEASE 1.1: FUNCTIONAL ECO 1
+# The patch in eco/ is applied to a copy of the sources, whose design file then names the copy's files and
+# whose case files come from the patched model. The patched RTL is synthesized with the flow's own script,
+# and flow/functional_eco.tcl carries the difference into each revision's final database, each in a build
+# folder of its own. A's ECO and final stages then run unchanged on the patched routed database.
+ECO1_SRC := build/eco1/src
+ECO1_SYNTH := build/eco1/synth
+ECO1_A := build/flow_eco1
+ECO1_B := build/flow_b_eco1
+
+# The copy is synthesized by this Makefile again, which then leaves out these rules, since its synth.v
+# is the same file as the ECO's.
+ifndef ECO1_COPY
+ECO1_SOURCES := eco/eco1.patch $(DESIGN_JSON) $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv) \
+	$(wildcard tests/cases/*) flow/eco_source.py
+
+.PHONY: eco1_source eco1 eco1_a eco1_b
+eco1_source: $(ECO1_SRC)/design.json
+eco1: eco1_a eco1_b
+eco1_a: $(ECO1_A)/final.gds
+eco1_b: $(ECO1_B)/final.gds
+
+build/eco1/source.stamp: FORCE
+	@mkdir -p build/eco1
+	@sha256sum $(ECO1_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_SRC)/design.json: build/eco1/source.stamp
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r $(DESIGN_JSON) rtl model tb tests $(ECO1_SRC)/
+	patch -s -p1 -d $(ECO1_SRC) < eco/eco1.patch
+	cd $(ECO1_SRC) && python3 model/make_cases.py > ../cases.log
+	python3 flow/eco_source.py $(ECO1_SRC)
+
+$(ECO1_SYNTH)/synth.v: $(ECO1_SRC)/design.json FORCE
+	$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO1_SRC)/design.json BUILD=$(ECO1_SYNTH) ECO1_COPY=1
+
+$(ECO1_SYNTH)/synth.dump: $(ECO1_SYNTH)/synth.v flow/netlist_dump.tcl flow/synth_dump.tcl
+	BUILD=$(ECO1_SYNTH) SYNTH_NETLIST=$< DUMP_OUT=$@.part $(call limit,patch) $(OPENROAD) \
+		-log $(ECO1_SYNTH)/logs/dump.log flow/synth_dump.tcl
+	mv $@.part $@
+
+# functional_eco_revision: build folder, build folder of the revision's release 1.0
+define functional_eco_revision
+$(1)/edit.stamp: $(2)/final.gds $(ECO1_SYNTH)/synth.dump FORCE
+	@mkdir -p $(1)/logs
+	$$(call stamp,$(2)/final.odb $(ECO1_SYNTH)/synth.dump $(FLOW_FILES) $(SDC_FILES) flow/functional_eco.tcl flow/eco_patch.py flow/netlist_dump.tcl)
+
+$(1)/edit.odb: $(1)/edit.stamp
+	BUILD=$(1) START_DB=$(2)/final.odb NEW_NETLIST_DUMP=$(ECO1_SYNTH)/synth.dump ECO_NAME=eco1 \
+		$$(call limit,edit) $(OPENROAD) -log $(1)/logs/edit.log flow/functional_eco.tcl
+
+$(1)/route.stamp: $(1)/edit.odb FORCE
+	$$(call stamp,$$< $(FLOW_FILES) $(SDC_FILES) flow/antennas.tcl)
+
+$(1)/route.odb: $(1)/route.stamp
+	BUILD=$(1) ANTENNA_STAGE=edit $$(call limit,antennas) $(OPENROAD) -log $(1)/logs/route.log flow/antennas.tcl
+
+$(1)/eco.stamp: $(1)/route.odb FORCE
+	$$(call stamp,$$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
+
+$(1)/eco.odb: $(1)/eco.stamp
+	BUILD=$(1) $$(call limit,eco) $(OPENROAD) -log $(1)/logs/eco.log flow/eco.tcl
+
+$(1)/final.stamp: $(1)/eco.odb FORCE
+	$$(call stamp,$$< $(FLOW_FILES) $(SDC_FILES) flow/final.tcl flow/extract.tcl flow/stream.py)
+
+$(1)/final.gds: $(1)/final.stamp
+	BUILD=$(1) FINAL_STAGE=eco $$(call limit,final) $(OPENROAD) -log $(1)/logs/final.log flow/final.tcl
+	$$(call limit,final) $(KLAYOUT) -zz -r flow/stream.py -rd def_file=$(1)/final.def -rd gds_file=$(1)/final.part.gds \
+		-rd top=$(TOP) > $(1)/logs/stream.log 2>&1 || { tail -20 $(1)/logs/stream.log; exit 1; }
+	mv $(1)/final.part.gds $$@
+endef
+
+$(eval $(call functional_eco_revision,$(ECO1_A),$(BUILD)))
+$(eval $(call functional_eco_revision,$(ECO1_B),$(B_BUILD)))
+endif
 
 # HAND-OFF VIEWS
 # For each revision: abstract, a timing model for each mode and corner, the constraints of each mode, and the
