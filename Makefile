@@ -133,7 +133,7 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 # Rounds of repair on the routed database, each on an extraction made as sign-off makes it, with unchanged
 # cells locked and the touched nets routed again. The views come from its database.
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/clock_rules.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call limit,eco) $(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl
@@ -167,13 +167,13 @@ $(B_BUILD)/shrink.odb: $(B_BUILD)/shrink.stamp
 	BUILD=$(B_BUILD) START_DB=$(BUILD)/final.odb $(call limit,shrink) $(OPENROAD) -log $(B_BUILD)/logs/shrink.log flow/revision_b.tcl
 
 $(B_BUILD)/route.stamp: $(B_BUILD)/shrink.odb FORCE
-	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/antennas.tcl)
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/antennas.tcl flow/clock_rules.tcl)
 
 $(B_BUILD)/route.odb: $(B_BUILD)/route.stamp
 	BUILD=$(B_BUILD) ANTENNA_STAGE=shrink $(call limit,antennas) $(OPENROAD) -log $(B_BUILD)/logs/route.log flow/antennas.tcl
 
 $(B_BUILD)/eco.stamp: $(B_BUILD)/route.odb FORCE
-	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/clock_rules.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
 
 $(B_BUILD)/eco.odb: $(B_BUILD)/eco.stamp
 	BUILD=$(B_BUILD) $(call limit,eco) $(OPENROAD) -log $(B_BUILD)/logs/eco.log flow/eco.tcl
@@ -233,20 +233,20 @@ $(ECO1_SYNTH)/synth.dump: $(ECO1_SYNTH)/synth.v flow/netlist_dump.tcl flow/synth
 define functional_eco_revision
 $(1)/edit.stamp: $(2)/final.gds $(ECO1_SYNTH)/synth.dump FORCE
 	@mkdir -p $(1)/logs
-	$$(call stamp,$(2)/final.odb $(ECO1_SYNTH)/synth.dump $(FLOW_FILES) $(SDC_FILES) flow/functional_eco.tcl flow/eco_patch.py flow/netlist_dump.tcl)
+	$$(call stamp,$(2)/final.odb $(ECO1_SYNTH)/synth.dump $(FLOW_FILES) $(SDC_FILES) flow/functional_eco.tcl flow/clock_rules.tcl flow/eco_patch.py flow/netlist_dump.tcl)
 
 $(1)/edit.odb: $(1)/edit.stamp
 	BUILD=$(1) START_DB=$(2)/final.odb NEW_NETLIST_DUMP=$(ECO1_SYNTH)/synth.dump ECO_NAME=eco1 \
 		$$(call limit,edit) $(OPENROAD) -log $(1)/logs/edit.log flow/functional_eco.tcl
 
 $(1)/route.stamp: $(1)/edit.odb FORCE
-	$$(call stamp,$$< $(FLOW_FILES) $(SDC_FILES) flow/antennas.tcl)
+	$$(call stamp,$$< $(FLOW_FILES) $(SDC_FILES) flow/antennas.tcl flow/clock_rules.tcl)
 
 $(1)/route.odb: $(1)/route.stamp
 	BUILD=$(1) ANTENNA_STAGE=edit $$(call limit,antennas) $(OPENROAD) -log $(1)/logs/route.log flow/antennas.tcl
 
 $(1)/eco.stamp: $(1)/route.odb FORCE
-	$$(call stamp,$$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
+	$$(call stamp,$$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/clock_rules.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
 
 $(1)/eco.odb: $(1)/eco.stamp
 	BUILD=$(1) $$(call limit,eco) $(OPENROAD) -log $(1)/logs/eco.log flow/eco.tcl
@@ -280,8 +280,18 @@ define build_views
 	for corner in $(VIEW_CORNERS); do cp $(1)/final.$$corner.spef $(1)/views/$(TOP).$$corner.spef; done
 endef
 
-views: $(BUILD)/final.gds views_b
+views: $(BUILD)/final.gds views_b views_eco
 	$(call build_views,$(BUILD))
+
+# Release 1.1: the views of both ECO databases, each with its cells moved against its release 1.0 start.
+.PHONY: views_eco
+views_eco: $(ECO1_A)/final.gds $(ECO1_B)/final.gds
+	$(call build_views,$(ECO1_A))
+	START_DB=$(BUILD)/final.odb FINAL_DB=$(ECO1_A)/final.odb REPORT=$(ECO1_A)/views/$(TOP).moved_cells.rpt \
+		$(OPENROAD) -log $(ECO1_A)/logs/moved_cells.log flow/moved_cells.tcl
+	$(call build_views,$(ECO1_B))
+	START_DB=$(B_BUILD)/final.odb FINAL_DB=$(ECO1_B)/final.odb REPORT=$(ECO1_B)/views/$(TOP).moved_cells.rpt \
+		$(OPENROAD) -log $(ECO1_B)/logs/moved_cells.log flow/moved_cells.tcl
 
 views_b: $(B_BUILD)/final.gds
 	$(call build_views,$(B_BUILD))
@@ -305,19 +315,41 @@ feed_points_b: $(B_BUILD)/route.odb
 SIGNOFF_ARGS ?=
 SIGNOFF_LOCK := build/signoff.lock
 
-.PHONY: signoff_a signoff_b release
+.PHONY: signoff_a signoff_b signoff_eco signoff_eco_a signoff_eco_b release
 
 # A release run compares its figures with runs/signoff.csv and refuses to write it, so the record comes from
 # make signoff SIGNOFF_ARGS=--record first.
-release: $(BUILD)/final.gds $(B_BUILD)/final.gds
+release: $(BUILD)/final.gds $(B_BUILD)/final.gds $(ECO1_A)/final.gds $(ECO1_B)/final.gds
 	@status=0; \
-	flock $(SIGNOFF_LOCK) signoff run signoff/bistre_mcc.toml -j $(THREADS) --release || status=1; \
-	flock $(SIGNOFF_LOCK) signoff run signoff/bistre_mcc_b.toml -j $(THREADS) --release || status=1; \
+	for config in bistre_mcc bistre_mcc_b bistre_mcc_eco1 bistre_mcc_b_eco1; do \
+	    flock $(SIGNOFF_LOCK) signoff run signoff/$$config.toml -j $(THREADS) --release || status=1; \
+	done; \
 	exit $$status
 
-signoff: signoff_a signoff_b
-	@cat $(BUILD)/signoff.result $(B_BUILD)/signoff.result
-	@! grep -q FAIL $(BUILD)/signoff.result $(B_BUILD)/signoff.result
+signoff: signoff_a signoff_b signoff_eco_a signoff_eco_b
+	@cat $(BUILD)/signoff.result $(B_BUILD)/signoff.result $(ECO1_A)/signoff.result $(ECO1_B)/signoff.result
+	@! grep -q FAIL $(BUILD)/signoff.result $(B_BUILD)/signoff.result $(ECO1_A)/signoff.result $(ECO1_B)/signoff.result
+
+# Release 1.1 alone: the ECO configurations of both revisions.
+signoff_eco: signoff_eco_a signoff_eco_b
+	@cat $(ECO1_A)/signoff.result $(ECO1_B)/signoff.result
+	@! grep -q FAIL $(ECO1_A)/signoff.result $(ECO1_B)/signoff.result
+
+signoff_eco_a: $(ECO1_A)/final.gds
+	@status=PASS; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/bistre_mcc_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=FAIL; \
+	echo "$$status signoff bistre_mcc_eco1" > $(ECO1_A)/signoff.result; \
+	$(MAKE) --no-print-directory own_checks_final FINAL_DB=$(ECO1_A)/final.odb FINAL_NETLIST=$(ECO1_A)/final.v \
+	    FINAL_CHECKS_BUILD=build/checks_eco1 && echo "PASS own_checks_final $(ECO1_A)" >> $(ECO1_A)/signoff.result \
+	    || echo "FAIL own_checks_final $(ECO1_A)" >> $(ECO1_A)/signoff.result
+
+signoff_eco_b: $(ECO1_B)/final.gds
+	@status=PASS; \
+	flock $(SIGNOFF_LOCK) signoff run signoff/bistre_mcc_b_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=FAIL; \
+	echo "$$status signoff bistre_mcc_b_eco1" > $(ECO1_B)/signoff.result; \
+	$(MAKE) --no-print-directory own_checks_final_b FINAL_DB_B=$(ECO1_B)/final.odb FINAL_NETLIST_B=$(ECO1_B)/final.v \
+	    FINAL_CHECKS_BUILD_B=build/checks_eco1_b && echo "PASS own_checks_final_b $(ECO1_B)" >> $(ECO1_B)/signoff.result \
+	    || echo "FAIL own_checks_final_b $(ECO1_B)" >> $(ECO1_B)/signoff.result
 
 signoff_a: $(BUILD)/final.gds
 	@status=PASS; \

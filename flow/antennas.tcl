@@ -6,6 +6,8 @@ load_stage $::env(ANTENNA_STAGE)
 source flow/wire_rc.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+source flow/clock_rules.tcl
+set clock_rules [clear_clock_rules]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ANTENNAS
@@ -47,4 +49,5 @@ for {set round 1} {$round <= 3} {incr round} {
 estimate_parasitics -placement
 report_checks -scenes [get_scenes slow] -path_delay max -group_path_count 5 -fields {slew cap fanout} \
     -digits 3 > $reports/antennas.setup.rpt
+restore_clock_rules $clock_rules
 save_stage route

@@ -10,6 +10,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 file mkdir $build/eco
+
+source flow/clock_rules.tcl
+set clock_rules [clear_clock_rules]
+
 source flow/clock_trunk.tcl
 source flow/fanout.tcl
 
@@ -254,6 +258,56 @@ proc attach_diodes {detached} {
     }
 }
 
+# DIODE NET WIRES
+# The global router deletes the detailed wire of every net that a pin leaves or joins inside the incremental
+# route, even when the diode returns to the same net. In the first round on the release database 122 diode nets
+# lost their wires this way, beside the 143 nets that the round touched. So the diode nets' wires are held off
+# their nets through the repair, and each goes back unless the round touched the net or changed its pins.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc hold_diode_wires {} {
+    set held [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [dict exists $held [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        dict set held [$net getName] [list $wire [net_pins $net]]
+        $wire detach
+    }
+    return $held
+}
+
+proc return_diode_wires {held touched} {
+    set block [ord::get_db_block]
+    set returned 0
+    dict for {name entry} $held {
+        lassign $entry wire pins
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy $wire
+            continue
+        }
+        $wire attach $net
+        if {[dict exists $touched $name] || [net_pins $net] ne $pins} {
+            odb::dbWire_destroy $wire
+        } else {
+            incr returned
+        }
+    }
+    return $returned
+}
+
 # ELECTRICAL MISSES
 # repair_design leaves a few misses of 1 to 3% on the extracted wires (two SRAM address pins and one 310 fF
 # net of the fourth pass, in every round), so each driver still over a slew or capacitance limit is sized up
@@ -316,7 +370,7 @@ proc reload_parasitics {round} {
 
 # REPAIR ROUND
 # Every edit, the clock buffers included, is made inside the incremental global route, and every net whose
-# pins changed or moved loses its wires before the route ends.
+# pins changed or moved loses its wires before the route ends. The diode nets keep theirs unless touched.
 proc repair_round {round} {
     global block reports eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin signal_layers
     set before [cell_places]
@@ -324,6 +378,7 @@ proc repair_round {round} {
     set_routing_layers -signal $signal_layers -clock Metal2-Metal5
     set_route_adjustments
     global_route -start_incremental
+    set held [hold_diode_wires]
 
     puts "eco round $round: [clock_leaves] clock buffers added"
     set detached [detach_diodes]
@@ -361,6 +416,7 @@ proc repair_round {round} {
     }
     puts "eco round $round: [dict size $touched] nets to route again"
     global_route -end_incremental -allow_congestion
+    puts "eco round $round: [return_diode_wires $held $touched] of [dict size $held] diode nets keep their wires"
     global_connect
 
     # Rerouted long nets can break the antenna rules again, so diodes and another route follow, three
@@ -439,4 +495,5 @@ report_checks -scenes [get_scenes fast] -path_delay min -group_path_count 5 -fie
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco.electrical.rpt
 check_antennas -report_file $reports/eco.antennas.rpt
 
+restore_clock_rules $clock_rules
 save_stage eco

@@ -12,6 +12,8 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set prefix $::env(ECO_NAME)
+source flow/clock_rules.tcl
+set clock_rules [clear_clock_rules]
 file mkdir $build/functional
 
 # PATCH
@@ -341,21 +343,23 @@ puts [format "$prefix: %d cells removed, %d moved, new cells legalized %.1f um a
 
 # REPAIR BEFORE ROUTING
 # The copied gates come from synthesis without buffers, and a select or a sign bit there drives up to 60
-# loads, so the patch is repaired on the placement estimate before it is routed. New buffers and resized
-# cells are legalized, and every other cell stays locked.
+# loads, so the patch is repaired on the placement estimate before it is routed. Release 1.0's cells are
+# kept as they are for this repair, because sizing them up and legalizing them with their neighbours moved
+# 2,560 of them, beyond the ECO's budget. Only the new cells and buffers are sized and legalized.
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells ${prefix}_*]
 estimate_parasitics -placement
 set_dont_use $place_dont_use
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 100 -skip_buffer_removal
+unset_dont_touch [get_cells *]
 set locked {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -424,4 +428,5 @@ filler_placement $fill_cells
 global_connect
 detailed_route -output_drc $reports/functional.drc.rpt -verbose 1
 
+restore_clock_rules $clock_rules
 save_stage edit
