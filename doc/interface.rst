@@ -127,7 +127,7 @@ Ordering rules:
 Processing
 ----------
 
-The output of a zone depends only on its 4,096 beats, the parameter ``CORR_WIDTH`` (written ``W`` below, from 10 to 16, 12 as built) and the offsets that apply to it. For each pixel pair ``k`` and each pixel ``n`` (0 for the even pixel, 1 for the odd), write ``S[t] = (I[t], Q[t])`` for the pixel's sample in slot ``t``.
+The output of a zone depends only on its 4,096 beats, the parameter ``CORR_WIDTH`` (written ``W`` below, from 10 to 16, 10 as built), the offsets that apply to it and the release, which changes only the phase estimate. For each pixel pair ``k`` and each pixel ``n`` (0 for the even pixel, 1 for the odd), write ``S[t] = (I[t], Q[t])`` for the pixel's sample in slot ``t``.
 
 Pair correlation
 ~~~~~~~~~~~~~~~~
@@ -139,19 +139,27 @@ With ``h = 2W - 20`` and for ``j`` from 0 to 7, ``D = S[8 + j]`` and ``A = S[7 -
 - ``round(x) = (x + 2^(h-1)) >>> h``, or ``x`` when ``h = 0``
 - ``C.re = sum of round(re)`` and ``C.im = sum of round(im)`` over the eight pairs
 
-Each term is at most 2^19 in magnitude, so ``C`` fits in 24 bits and never overflows.
+Each term is at most 2^19 in magnitude, so each component of ``C`` is at most 2^22 in magnitude and the 24-bit sums never overflow.
 
 Phase estimate
 ~~~~~~~~~~~~~~
 
-If ``C.re = 0`` and ``C.im = 0``, then ``phi = 0``. Otherwise ``C`` is vectored by a 14-step CORDIC:
+Release 1.0 is the block's first released layout. Release 1.1 is a functional ECO on that layout, which adds a normalization step to the phase estimate. Every other rule in this note holds for both releases.
 
-- if ``C.re < 0``: ``x = -C.re``, ``y = -C.im``, ``z = -32768``; else ``x = C.re``, ``y = C.im``, ``z = 0``
+If ``C.re = 0`` and ``C.im = 0``, then ``phi = 0``. Otherwise ``C`` is folded into the right half-plane, normalized in release 1.1 and vectored by a 14-step CORDIC:
+
+- fold: if ``C.re < 0``, then ``x0 = -C.re``, ``y0 = -C.im`` and ``z0 = -32768``, else ``x0 = C.re``, ``y0 = C.im`` and ``z0 = 0``
+- release 1.0: ``x = x0``, ``y = y0``, ``z = z0``
+- release 1.1: ``s = max(min(k(x0), k(y0)) - 3, 0)``, ``x = x0 * 2^s``, ``y = y0 * 2^s``, ``z = z0``
 - for ``i`` from 0 to 13: if ``y >= 0``, then ``x' = x + (y >>> i)``, ``y' = y - (x >>> i)``, ``z' = z + T[i]``; else ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``, ``z' = z - T[i]``
 - ``a`` is the final ``z`` as a signed 16-bit binary angle
 - ``phi = (a + 4) >>> 3``, computed as an integer without wrapping, from -4,096 to 4,096
 
-``x`` and ``y`` need 26 bits. ``T[i]`` is ``atan(2^-i)`` in binary angle units, rounded to the nearest integer:
+``x0`` and ``y0`` are 26-bit signed words, ``x0`` from 0 to 2^23 and ``y0`` from -2^23 to 2^23. For a 26-bit word ``v``, ``k(v)`` is the number of leading bits equal to its sign bit ``v[25]``, from 1 to 26. Note that ``k(v) - 1`` is the leading-zero count of bits 25 to 1 of ``v XOR (v << 1)``, so the normalization needs no negation.
+
+In words, ``s`` is the largest shift, from 0 to 23, after which ``x`` and ``y`` both still lie in [-2^23, 2^23). The exceptions are ``x0 = 2^23`` (the fold of ``C.re = -2^23``) and ``y0 = 2^23`` (the fold of ``C.im = -2^23`` with ``C.re < 0``), which lie outside that range already and get ``s = 0``. The pair correlation never produces those sums, because it keeps both components within 2^22 in magnitude, but the rule covers every 24-bit sum. The normalization comes after the zero rule, since a zero sum has no direction, and after the fold, so it never sees a negative ``x0``.
+
+``x`` and ``y`` need 26 bits in both releases. At the first CORDIC step both are at most 2^23 in magnitude, so the vector is at most ``sqrt(2) * 2^23`` long, and the CORDIC gain of 1.6468 keeps every intermediate value within ``2.33 * 2^23``, below 2^25. ``T[i]`` is ``atan(2^-i)`` in binary angle units, rounded to the nearest integer:
 
 ====  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
 i     0     1     2     3     4    5    6    7   8   9   10  11  12  13
@@ -159,6 +167,50 @@ T[i]  8192  4836  2555  1297  651  326  163  81  41  20  10  5   3   1
 ====  ====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
 
 ``phi`` is the Doppler phase per slot: the angle of ``C`` spans the mean pair lag of eight slots, since pair ``j`` spans ``2j + 1`` slots.
+
+Examples (``-8`` as a 26-bit word is 23 ones, then 000):
+
+==============  ==================  ==================  ==  ====================  ===============  ===============
+``C``           ``x0``, ``k(x0)``   ``y0``, ``k(y0)``   s   ``x``, ``y``          1.1: a, phi      1.0: a, phi
+==============  ==================  ==================  ==  ====================  ===============  ===============
+(8, 0)          8, 22               0, 26               19  2^22, 0               1, 0             805, 101
+(0, -8)         0, 26               -8, 23              20  0, -2^23              -16383, -2048    -15579, -1947
+(2, -1)         2, 24               -1, 26              21  2^22, -2^21           -4835, -604      1797, 225
+(-2^23, 0)      2^23, 2             0, 26               0   2^23, 0               -32767, -4096    -32767, -4096
+==============  ==================  ==================  ==  ====================  ===============  ===============
+
+In release 1.1, ``a`` is within 4 LSB of the angle of ``C`` for every sum that we vectored through the reference model: every integer magnitude from 1 to 2^17 in 2,048 directions, with each component rounded to an integer. Release 1.0 vectors short sums coarsely. Its error reaches 6,633 LSB (36 degrees) at ``C = (2, -1)`` and still exceeds 4 LSB at ``C = (-43167, -49820)``, which is about 2^16 long.
+
+Both pixels of a pair are vectored side by side, one CORDIC step a cycle. The sum is loaded in the cycle in which the previous pair takes its last step, and step 13, whose angle is 1 LSB, is settled by choosing between the two results of step 12, so release 1.0 takes 13 cycles a pixel pair. The normalization takes a cycle of its own between the load and step 0, so release 1.1 takes 14, exactly the estimator's budget of 14, which keeps it one pair ahead of the drain's 16 cycles a pair. On the release 1.1 RTL the workload run takes one zone every 4,096 cycles with a largest zone latency of 34 cycles (release 1.0: 33), against the limit of 53.
+
+Weak echoes
+^^^^^^^^^^^
+
+A pure echo of amplitude ``A`` moving at ``phi_true`` rad per slot has the sample ``I = A * cos(p + phi_true * t)``, ``Q = A * sin(p + phi_true * t)`` in slot ``t``, each rounded to the nearest integer. We vectored such echoes through the reference model with ``W = 10``, 1.1 * 10^10 of them for each release, on this grid:
+
+- start phases ``p = 2 * pi * n / 4096`` for ``n`` from 0 to 4,095
+- ``|phi_true|`` from 0.002 to 0.005 rad per slot in steps of 0.0001, and from 0.005 to 0.3 in steps of 0.001 (326 rates), each with both signs
+- ``A`` from 16 to 1,008 in steps of 16, from 1,024 to 2,044 in steps of 4, every integer from 2,048 to 4,095, from 4,096 to 8,188 in steps of 4, from 8,192 to 32,736 in steps of 32, and 32,767 (4,160 amplitudes)
+
+On this grid, in both releases, every echo with ``A`` of at least 2,943 (about 46 LSB of the 10-bit operand) meets two figures:
+
+- ``phi`` is not zero and has the sign of ``phi_true``
+- ``phi * pi / 32768`` is within 0.015 rad per slot of ``phi_true``
+
+The largest error there is 0.01495 rad per slot (``A = 2,952``, ``phi_true = +0.3``, ``n = 3,215``). These are results on the grid, not bounds for every start phase and rate. At ``A = 2,942`` and ``phi_true = 0.002``, the start phase ``n = 3,574`` leaves every operand at (32, -33) in all sixteen slots, so ``C.im = 0`` and ``phi = 0``, and ``-0.002`` has such a start phase as well. With start phases in steps of 2 * pi / 16,384, two echoes at ``A = 2,943`` and ``|phi_true| = 0.002`` still give ``phi = 0``. The normalization cannot help there, because ``C.im`` is already zero.
+
+What the normalization removes is a reversed sign at low amplitude. On the same grid:
+
+=========================================================  ===========  ===================================
+Pure echoes on the grid, ``W = 10``                        Release 1.0  Release 1.1
+=========================================================  ===========  ===================================
+``phi`` nonzero with the right sign, from ``A``            2,943        2,943
+largest error from that amplitude up (rad per slot)        0.01495      0.01495
+``phi`` never of the opposite sign, from ``A``             1,792        432
+the same for ``|phi_true|`` up to 0.1                      1,792        16 (every grid amplitude)
+=========================================================  ===========  ===================================
+
+The ``phase`` bench run plays the ``weak`` case after its own. The case generator asserts both figures for each of its 2,048 pixels, which are grid echoes of both signs from 2,943 up: the 256 start phases of each sign with the smallest ``|phi|`` at 2,943 and 0.002 rad per slot, the 16 start phases of each sign with the largest error at each amplitude from 2,943 to 2,958 and 0.3 rad per slot, and 1,024 random grid points. Its offsets are ``2t + 97``, so a phi error of 1 LSB changes every one of its pixels.
 
 Rotation
 ~~~~~~~~

@@ -356,3 +356,32 @@ Sign-off
 ~~~~~~~~
 
 Revision B has its own configuration, ``bistre_mcc_b``, which includes the same limits as A and adds a frozen comparison with A's final database and the goal of at most 7,181 moved or removed cells. The comparison keeps the logic, the pin shapes (the eighteen north pins excepted, since they move with the edge), the pin order and the clock tree. The project's own scripts run on B's database and netlist as on A's: scan shift through every chain, the four-state simulation, clock insertion and skew, and the floorplan check with B's outline, utilization and pins and no cell above the new edge.
+
+Release 1.1
+-----------
+
+Release 1.1 normalizes the correlation sum ahead of the phase estimator's CORDIC, so that a weak echo no longer gets a phase of the wrong sign from a coarsely vectored short sum. The rule is specified in the interface note, "Phase estimate". Both revisions had been released, so the change is made as a functional ECO on each revision's release 1.0 final database, and release 1.0 still builds unchanged from the same checkout.
+
+The change
+~~~~~~~~~~
+
+The normalization takes its own cycle, step 15 of the estimator's step counter, between the load of the folded sum and the first CORDIC step. A pixel pair then takes 14 cycles, exactly the estimator's budget, and no register is added. A first version shifted the sum in the load cycle and added no cycle, but its 1,900 new gates, 30 levels from the correlation read registers through two negations, a leading-zero count and the shifter, came out 7 to 13 ns short at the slow corner after repair when legalized into the channel's gaps of the released layout, and still 2.8 ns short in a window of free rows (run record "Release 1.1 ECO"). In the second version the path runs from the ``x`` and ``y`` registers through a sign-bit count, built as a halving tree, and a shifter back into the same registers.
+
+Patch and netlist
+~~~~~~~~~~~~~~~~~
+
+- ``eco/eco1.patch`` holds the changes to ``rtl/mcc_phase.v``, the model, its tests and sweep, the case generator and the testbench. Make applies it to a copy in ``build/eco1/src``, writes every case file there from the patched model and points the copy's design file at the copy, so that the bench reads the copy's cases (``+cases``).
+- The patched RTL is synthesized with the flow's own script and settings. Every one of its 4,374 registers keeps its release 1.0 name; the cell kind that synthesis appends to a register's name may differ and is ignored.
+- ``flow/eco_patch.py`` compares the patched netlist with each released database by function. Registers, macro pins and ports are matched by name, and every net gets its values over 4,096 random patterns of them, drawn bus by bus so that small, zero and full-scale values occur. 142 register inputs change (``x``, ``y``, ``z`` and ``step`` of both engines).
+- Where a register input differs from its old function only inside a cube of register bits (here ``step = 15``), the old cone stays and a multiplexer on that cube is put in front of the register. Its new input is the new cone copied as it stands inside the cube, where any old net that agrees there is used instead of a copy. Other changed inputs get their new cone copied, reusing every old net of the same function. Cells left without a load are removed.
+- The random patterns only choose the patch. Sign-off's equivalence check proves the final netlist against the patched RTL.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The central channel is full near the phase estimator (about 78% in 25 um bins), so the new cells cannot go next to the registers that they serve. The multiplexers, which drive old cells, stay at the mean of their pins. The rest keep their relative places and are moved together into the nearest window of rows with room for them at 60%, found in 20 um bins. In both revisions that is a 280 um window over V1 at the channel, about 540 um from the estimator's registers, so the patch's own nets stay short and only its inputs and outputs cross the distance. The new cells are legalized with every other cell locked. Repair then runs on the placement estimate, the new buffers and resized cells are legalized with their near neighbours, and the nets whose pins changed lose their wires and are routed again while every other net keeps its wires. Antennas are repaired as in revision B, and the timing ECO and final stages of release 1.0 run unchanged on the result. No macro, pin or clock cell moves.
+
+Sign-off
+~~~~~~~~
+
+``bistre_mcc_eco1`` (on A) and ``bistre_mcc_b_eco1`` (on B) include the same limits and the feed points of their grids. Their design file is the patched copy's, so the bench, the gate-level runs and the equivalence with the RTL all judge release 1.1. The netlist written from the database right after the patch stands for the synthesized netlist. A frozen comparison with the revision's release 1.0 final database keeps the pins, the pin order, the outline and the clock tree, and the goal holds moved and removed cells of release 1.0 to 2% of its standard cells, 957 on A and 958 on B. ``make signoff_eco`` signs off the two ECO configurations alone.
