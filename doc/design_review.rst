@@ -169,9 +169,74 @@ Revision B's plan was reviewed with only the requirements and the plan at hand, 
      - The plan now states the condition per group of joined cells (a flop's clock net always reaches its fixed clock buffer) and that the filter is a guard only.
      - ``check_strip_place``: a group without an anchor is an error
 
+Review of release 1.1
+---------------------
+
+Release 1.1 changes the phase estimator's architecture, so the specification change was reviewed with only the requirements, the plan and the interface note at hand, by a review that had no part in it. The first version (a shift in the load cycle) gave E1 to E7 and was then replaced by the second version (a normalization cycle) for timing, and a second review of the new text gave E8 to E10. Cases that the reviews worked and found to hold: the zero sum and sums with one component zero, full-scale sums and -2^23 on either component and both, each fold of C.re < 0 with C.im positive, negative and zero, C.re = 0 with C.im negative, k(v) against the leading-zero count of v XOR (v << 1) over every word within 70,000 and 200,000 random words, all four examples in both releases, the 26-bit bound over every iteration (largest 2.3288 * 2^23), and every weak-echo figure of the grid, each worked from the text alone. No new register is added, so scan and reset have nothing new to cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A weak echo of amplitude 2,592 at +0.002 rad per slot with start phase 2*pi*434/4096 has every operand at (31, 25), so C.im = 0 and phi = 0, although the first text promised the right sign from 2,592 for any start phase; such cases reach 2,943 on a grid of 16,384 phases.
+     - serious
+     - The figures are stated as results of a named grid (4,096 start phases, 326 rates, 4,160 amplitudes). On it the sign is right from 2,943, and the text names the start phases that still give phi = 0 at 2,942 and on a finer grid.
+     - Model sweep ``model/phase_sweep.py`` in the patched copy; the ``weak`` case in the ``phase`` run, whose generator asserts the figures on every pixel
+   * - E2
+     - A = 2,660, phi_true = -0.3, start phase 2*pi*7766/16384 gives an error of 0.01667 rad per slot, over the first text's bound of 0.015.
+     - minor
+     - The bound is stated for the named grid, where the largest error is 0.01495 rad per slot (A = 2,952, +0.3).
+     - As E1
+   * - E3
+     - Release 1.0's error passes 4 LSB up to sums of about 2^16, not 2^13 as first written (for example (-43167, -49820)).
+     - minor
+     - Restated with that sum.
+     - Model tests in the patched copy
+   * - E4
+     - The note gave two rules and no way to tell which build follows which, so a testbench could not pick its expected pixels.
+     - serious
+     - The note says that release 1.0 is the first released layout and release 1.1 the functional ECO on it, and a zone's output depends on the release.
+     - ``bistre_mcc`` and ``bistre_mcc_b`` run release 1.0's bench and cases; ``bistre_mcc_eco1`` and ``bistre_mcc_b_eco1`` run the patched copy's
+   * - E5
+     - The first rule's range [2^22, 2^23) excluded m = 2^23 without saying so, and its leading-zero count had no stated width.
+     - minor
+     - Superseded by the second rule, whose count is over the 26-bit words and whose exceptions are named.
+     - Model tests at every power-of-two edge
+   * - E6
+     - The first text quoted release 1.1 figures that no checked-in model or RTL had produced.
+     - minor
+     - Every figure in the text now comes from the patched model or from the bench on the patched RTL, and the text says which.
+     - Model tests and bench of the patched copy (CI step ``eco1-signoff-sources``)
+   * - E7
+     - The note gave CORR_WIDTH as 12 as built, but the RTL sets 10.
+     - minor
+     - Corrected to 10.
+     - Synthesis log of the release builds
+   * - E8
+     - For C = (-1, -2^23) the fold gives y0 = +2^23, which no shift keeps inside [-2^23, 2^23), while the second text named x0 = 2^23 as the only exception.
+     - minor
+     - Both exceptions are named, each with s = 0. The pair correlation produces neither.
+     - Model tests with -2^23 on either component and both
+   * - E9
+     - The 4 LSB statement covered magnitudes of 2^23 in directions that give components of +2^23, which are not 24-bit sums, and its 88 magnitudes were not listed.
+     - minor
+     - The statement now names only the set that the model ran: every integer magnitude from 1 to 2^17 in 2,048 directions.
+     - Model tests in the patched copy
+   * - E10
+     - The cycle counts (13 and 14 a pair) could not be derived from 14 CORDIC steps without the schedule.
+     - minor
+     - The note gives the schedule: both pixels side by side, the load in the previous pair's last cycle, step 13 settled by a choice, and the normalization's own cycle, against the drain's 16 cycles a pair.
+     - Workload run of the patched copy (4,096 cycles a zone, latency 34); the 14 cycles between pair starts were measured by a harness of the estimator kept outside the repository
+
 Weaknesses still open
 ---------------------
 
-- R3 holds on average, not for every pixel. Over 64 start phases the weak-echo estimates come out at +21.0 and -14.3 LSB against a true 20.9, but a single weak pixel can still come out with the wrong sign, because the operands are cut to their top bits by truncation and the vectoring CORDIC takes small sums without scaling them up (a sum of (8, 0) gives 101 LSB). A leading-zero normalization of the sum ahead of the CORDIC would remove the second cause.
+- R3 holds on average, not for every pixel. Over 64 start phases the weak-echo estimates come out at +21.0 and -14.3 LSB against a true 20.9, but a single weak pixel can still come out with the wrong sign, because the operands are cut to their top bits by truncation and the vectoring CORDIC takes small sums without scaling them up (a sum of (8, 0) gives 101 LSB). A leading-zero normalization of the sum ahead of the CORDIC would remove the second cause. Release 1.1 adds that normalization (review of release 1.1, and the interface note's weak-echo figures); the item stays here until the ``weak`` case passes on both ECO netlists.
 - The mutant draws with seeds 2 and 3 leave eight survivors that no test within the specification reaches (run record "Mutant draws with seeds 2 and 3"): one equivalent, one unreachable from reset, one address permutation of a bank, and five registers without reset that are cleared by their inputs or reloaded before use. The final phase angle is always odd, so no case can put it on a rounding midpoint.
 - Scan shift is checked by simulation of the stitched netlist, which sees chain lengths and connections but not two flops swapped within a chain.
