@@ -16,8 +16,10 @@ import sys
 import numpy as np
 
 WORDS = 64
+BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)")
 CUBE_SUPPORT = 32
 CUBE_LITERALS = 6
+DEPTH_ALLOWANCE = 2
 SEED = 20261225
 
 
@@ -265,7 +267,8 @@ class Simulation:
                     functions[function] = eval("lambda v, ONES, ZEROS: " + compile_function(function))
                 net = pins[pin]
                 self.values[net] = functions[function](v, ones, zeros)
-                self.levels[net] = 1 + max([self.levels.get(pins[name], 0) for name in cell["inputs"] if name in pins] or [0])
+                step = 0 if BUFFERS.match(master) else 1
+                self.levels[net] = step + max([self.levels.get(pins[name], 0) for name in cell["inputs"] if name in pins] or [0])
                 for gate in waiting.pop(net, []):
                     pending[gate] -= 1
                     if pending[gate] == 0:
@@ -334,7 +337,6 @@ def boundary_tables(netlists):
 
 # PATCH
 
-BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)")
 
 
 def main():
@@ -412,6 +414,13 @@ def main():
     prefix = args.prefix
     numbers = itertools.count()
 
+    # An old net is taken for a new one only if it lies at most a few gates deeper. Inside a cube, the old
+    # iteration adders agree with many nets of the shift, and taking them put their carry chains on the new
+    # cycle's path.
+    def shallow(old_nets, net):
+        limit = new_sim.levels.get(net, 0) + DEPTH_ALLOWANCE
+        return sorted(old_net for old_net in old_nets if old_sim.levels.get(old_net, 0) <= limit)
+
     def map_net(net):
         if net in mapping:
             return mapping[net]
@@ -423,11 +432,11 @@ def main():
         constant = not value.any() or not (~value).any()
         driver = new_sim.drivers[net]
         master, pins = new.insts[driver[0]]
-        candidates = [] if constant and not master.startswith("sg13g2_tie") else old_candidates(value)
+        candidates = [] if constant and not master.startswith("sg13g2_tie") else shallow(old_candidates(value), net)
         if candidates:
             mapping[net] = candidates[0]
             return mapping[net]
-        inverted = [] if constant else old_candidates(~value)
+        inverted = [] if constant else shallow(old_candidates(~value), net)
         if inverted:
             name = f"{prefix}_inv_{len(inverters)}"
             out = f"{name}_net"
@@ -499,11 +508,11 @@ def main():
             for old_net, old_value in old_sim.values.items():
                 index.setdefault((old_value & region).tobytes(), []).append(old_net)
             region_index[key] = index
-        found = sorted(region_index[key].get(value.tobytes(), []))
+        found = shallow(region_index[key].get(value.tobytes(), []), net)
         if found:
             region_mapping[(key, net)] = found[0]
             return found[0]
-        inverted = sorted(region_index[key].get((~new_sim.values[net] & region).tobytes(), []))
+        inverted = shallow(region_index[key].get((~new_sim.values[net] & region).tobytes(), []), net)
         if inverted:
             name = f"{prefix}_inv_{len(inverters)}"
             out = f"{name}_net"

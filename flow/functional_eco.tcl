@@ -221,8 +221,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Summed-area table of the free area, then the window of k by k bins whose free area takes the patch at 60%
+# Summed-area table of the free area, then the window of k by k bins whose free area takes the patch at 40%
 # and whose centre lies nearest the patch's own centre, for the smallest k that has one within twice its size.
+# At 60% the patch's global route overflowed by 15,519 in and around V1.
 for {set i 0} {$i <= $columns} {incr i} {
     set table($i,0) 0.0
 }
@@ -250,7 +251,7 @@ for {set size 2} {$size <= 40 && $window eq {}} {incr size} {
         for {set j 0} {$j + $size <= $rows} {incr j} {
             set room [expr {$table([expr {$i + $size}],[expr {$j + $size}]) - $table($i,[expr {$j + $size}])
                 - $table([expr {$i + $size}],$j) + $table($i,$j)}]
-            if {0.6 * $room < $new_area} continue
+            if {0.4 * $room < $new_area} continue
             set x [expr {$core_x + ($i + $size / 2.0) * $bin_size}]
             set y [expr {$core_y + ($j + $size / 2.0) * $bin_size}]
             set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
@@ -274,57 +275,52 @@ puts [format "$prefix: [dict size $anchored] new cells at their targets, [dict s
     [expr {$window_span / double($dbu)}] [expr {$window_x / double($dbu)}] [expr {$window_y / double($dbu)}] \
     [expr {(abs($window_x + $window_span / 2 - $centre_x) + abs($window_y + $window_span / 2 - $centre_y)) / double($dbu)}]]
 
-set low_x ""
-dict for {name point} $clustered {
-    lassign $point x y
-    if {$low_x eq ""} {
-        lassign [list $x $x $y $y] low_x high_x low_y high_y
-    }
-    set low_x [expr {min($low_x, $x)}]
-    set high_x [expr {max($high_x, $x)}]
-    set low_y [expr {min($low_y, $y)}]
-    set high_y [expr {max($high_y, $y)}]
-}
-set scale_x [expr {0.9 * $window_span / max(1.0, $high_x - $low_x)}]
-set scale_y [expr {0.9 * $window_span / max(1.0, $high_y - $low_y)}]
-dict for {name point} $clustered {
-    lassign $point x y
-    dict set targets $name [list [expr {$window_x + $window_span / 2.0 + ($x - ($low_x + $high_x) / 2.0) * min(1.0, $scale_x)}] \
-        [expr {$window_y + $window_span / 2.0 + ($y - ($low_y + $high_y) / 2.0) * min(1.0, $scale_y)}]]
-}
-
+# The clustered cells are then placed inside the window by the global placer, as members of a region of that
+# window, with every old cell fixed, so that cells joined by nets stay close. Moved into the window at their
+# relative places and legalized one by one, they were carried 90 um on average and the patch came out 5.9 ns
+# short after repair, against 3.3 ns placed this way.
 foreach inst $new_cells {
-    set point [dict get $targets [$inst getName]]
-    lassign $point x y
+    set name [$inst getName]
+    if {[dict exists $clustered $name]} {
+        set x [expr {$window_x + $window_span / 2}]
+        set y [expr {$window_y + $window_span / 2}]
+    } else {
+        lassign [dict get $targets $name] x y
+    }
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
+}
+set region [odb::dbRegion_create $block ${prefix}_window]
+odb::dbBox_create $region $window_x $window_y [expr {$window_x + $window_span}] [expr {$window_y + $window_span}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region ${prefix}_window]
+dict for {name point} $clustered {
+    $group addInst [$block findInst $name]
 }
 
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+        $inst setPlacementStatus FIRM
         lappend locked $inst
     }
 }
+global_placement -skip_initial_place -density 0.7 -skip_io
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+dict for {name point} $clustered {
+    $group removeInst [$block findInst $name]
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 check_placement -verbose -report_file_name $reports/functional.check_placement.rpt
 
 # The patched netlist stands for the new synthesis in the equivalence check against the new RTL.
 write_verilog $build/patch.v
 
 set farthest 0.0
-set total 0.0
-foreach inst $new_cells {
-    lassign [dict get $targets [$inst getName]] x y
-    lassign [$inst getLocation] new_x new_y
-    set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
-    set farthest [expr {max($farthest, $distance)}]
-    set total [expr {$total + $distance}]
-}
 set moved 0
 set removed 0
 dict for {name place} $start {
@@ -336,30 +332,40 @@ dict for {name place} $start {
     }
 }
 set channel [open $reports/functional.placement.rpt w]
-puts $channel [format "%d cells added, %d removed, %d moved; legalization carried new cells %.1f um on average, %.1f um at most" \
-    [llength $new_cells] $removed $moved [expr {$total / max(1, [llength $new_cells])}] $farthest]
+puts $channel [format "%d cells added, %d removed, %d moved; %d clustered in a window of %.0f um at (%.0f, %.0f) um" \
+    [llength $new_cells] $removed $moved [dict size $clustered] [expr {$window_span / double($dbu)}] \
+    [expr {$window_x / double($dbu)}] [expr {$window_y / double($dbu)}]]
 close $channel
-puts [format "$prefix: %d cells removed, %d moved, new cells legalized %.1f um at most" $removed $moved $farthest]
+puts [format "$prefix: %d cells removed, %d moved" $removed $moved]
 
 # REPAIR BEFORE ROUTING
 # The copied gates come from synthesis without buffers, and a select or a sign bit there drives up to 60
-# loads, so the patch is repaired on the placement estimate before it is routed. Release 1.0's cells are
-# kept as they are for this repair, because sizing them up and legalizing them with their neighbours moved
-# 2,560 of them, beyond the ECO's budget. Only the new cells and buffers are sized and legalized.
+# loads, so the patch is repaired on the placement estimate before it is routed. Repair sized up 721 cells of
+# release 1.0, and legalizing them with their neighbours moved 2,560, beyond the ECO's budget, so those cells
+# get their old size back and the timing ECO stage after routing sizes what it still needs. New cells and
+# buffers are legalized, and every other cell stays locked.
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells ${prefix}_*]
 estimate_parasitics -placement
 set_dont_use $place_dont_use
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 100 -skip_buffer_removal
-unset_dont_touch [get_cells *]
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $masters $name]]
+        incr restored
+    }
+}
+puts "$prefix: $restored cells of release 1.0 sized back after repair"
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
