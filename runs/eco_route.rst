@@ -42,7 +42,27 @@ Both fixes                                  143                 841, 156, 138, 1
 Both fixes, the whole stage (``ecofix``)    143                 841, 156, 138, 12, 0            238 s
 ==========================================  ==================  ==============================  ===========
 
-The times come from a shared machine at 4 threads and are rough. Each ``detailed_route`` call also spends about 2.5 minutes on pin access, whatever the size of the change.
+The whole fixed stage then ran on the release build's routed database (run ``ecofix``, 4 threads) and gave the same rounds as release 1.0 within a picosecond:
+
+::
+
+    before   setup slow   0.830  tns slow     0.000  setup fast   4.349  hold slow  -0.008  hold fast  -0.055  slew 8  capacitance 0  fanout 0
+    round 1  setup slow   0.821  tns slow     0.000  setup fast   4.348  hold slow   0.062  hold fast   0.013  slew 0  capacitance 0  fanout 0
+    round 2  setup slow   0.821  tns slow     0.000  setup fast   4.348  hold slow   0.062  hold fast   0.013  slew 0  capacitance 0  fanout 0
+    round 3  setup slow   0.821  tns slow     0.000  setup fast   4.348  hold slow   0.062  hold fast   0.036  slew 0  capacitance 0  fanout 0
+
+=========================================  ==========================  ==========================
+Detailed routes of the stage               Release 1.0 (8 threads)     ``ecofix`` (4 threads)
+=========================================  ==========================  ==========================
+Calls (rounds and antenna loops)           7                           5
+Elapsed                                    34.6 min                    26.8 min
+Processor time                             201 min                     74 min
+Round 2, first route                       3,192 violations, 5.7 min   626 violations, 12.9 min
+=========================================  ==========================  ==========================
+
+Round 2's first route still held one thread for 9 minutes in its fifth iteration (``cpu time = 00:09:03, elapsed time = 00:09:02``, peak 6.7 GB), with 3 violations left, so a single long worker remains. Its region was not found. The stage limit of 240 minutes would stop a run like the 75-minute one of the clean build only if several such workers came together.
+
+The times come from a shared machine and are rough. Each ``detailed_route`` call also spends about 2.5 minutes on pin access, whatever the size of the change.
 
 Time limits
 -----------
@@ -52,7 +72,7 @@ Every stage that make runs now has a time limit of about four times its usual du
 Not done
 --------
 
-- The fixed ECO stage was run on the release build's routed database (``ecofix``), but not yet in a build of the fixed flow from RTL, so its figures at the end of the stage are not compared here with release 1.0's.
+- The fixed ECO stage was run on the release build's routed database (``ecofix``), not yet in a build of the fixed flow from RTL.
 - A round that touches a clock root was not seen, so routing a root under the default rule is untested.
 - In one test of the diode fix alone, an antenna-loop route held one thread for over 20 minutes in ``FlexGCWorker::Impl::init`` with 9.4 GB; its region was not found, and the test was stopped.
 - The 40 Metal1 shorts on untouched nets were not traced.
