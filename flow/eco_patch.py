@@ -20,6 +20,7 @@ BUFFERS = re.compile(r"^sg13g2_(buf|dlygate)")
 CUBE_SUPPORT = 32
 CUBE_LITERALS = 6
 DEPTH_ALLOWANCE = 2
+CHECK_SETS = 8
 SEED = 20261225
 
 
@@ -157,7 +158,7 @@ class Netlist:
         self.ports = {}
         self.insts = {}
         self.places = {}
-        for line in open(path):
+        for line in open(path) if path else []:
             words = tcl_words(line.rstrip("\n"))
             if not words:
                 continue
@@ -279,7 +280,7 @@ class Simulation:
         self.order = order
 
 
-def boundary_tables(netlists):
+def boundary_tables(netlists, seed=SEED, uniform=False):
     """One table of boundary values shared by both netlists, keyed by port, register or macro pin."""
     keys = set()
     for netlist, cells in netlists:
@@ -310,18 +311,24 @@ def boundary_tables(netlists):
     for key in keys:
         bus, bit = bus_of(key)
         widths[bus] = max(widths.get(bus, 0), bit + 1)
-    rng = np.random.default_rng(SEED)
+    rng = np.random.default_rng(seed)
     patterns = WORDS * 64
+
+    # In a quarter of the patterns every bus shares one small length and one sign, so that several buses are
+    # zero or all ones at once, as in a zero sum.
+    shared = rng.integers(0, 4, size=patterns) == 0
+    shared_fraction = rng.random(patterns) ** 3
+    shared_sign = rng.integers(0, 2, size=patterns, dtype=np.uint8)
     bus_bits = {}
     for bus in sorted(widths):
         width = widths[bus]
         random_bits = rng.integers(0, 2, size=(width, patterns), dtype=np.uint8)
-        sign = rng.integers(0, 2, size=patterns, dtype=np.uint8)
-        lead = rng.integers(0, width + 1, size=patterns)
-        kind = rng.integers(0, 4, size=patterns)
+        sign = np.where(shared, shared_sign, rng.integers(0, 2, size=patterns, dtype=np.uint8))
+        lead = np.where(shared, np.floor(shared_fraction * (width + 1)).astype(int), rng.integers(0, width + 1, size=patterns))
+        kind = np.where(shared, 1, rng.integers(0, 4, size=patterns))
         index = np.arange(width)[:, None]
         structured = np.where(index < lead[None, :], random_bits, sign[None, :])
-        bits = np.where(kind[None, :] == 0, random_bits, structured).astype(np.uint8)
+        bits = np.where((kind[None, :] == 0) | (uniform & ~shared[None, :]), random_bits, structured).astype(np.uint8)
         packed = np.packbits(bits, axis=1, bitorder="little")
         bus_bits[bus] = np.ascontiguousarray(packed).view(np.uint64).reshape(width, WORDS)
 
@@ -407,204 +414,246 @@ def main():
             raise SystemExit(f"eco_patch: output port {port} changed; the patch covers register inputs only")
     report.append(f"register and macro inputs changed: {len(changed)}")
 
-    # Cones of the changed inputs, reusing old nets of equal function
-    mapping = {}
-    new_cells = []
-    inverters = []
-    prefix = args.prefix
-    numbers = itertools.count()
+    def build_patch(exact):
+        # Cones of the changed inputs, reusing old nets of equal function
+        mapping = {}
+        new_cells = []
+        inverters = []
+        prefix = args.prefix
+        numbers = itertools.count()
 
-    # An old net is taken for a new one only if it lies at most a few gates deeper. Inside a cube, the old
-    # iteration adders agree with many nets of the shift, and taking them put their carry chains on the new
-    # cycle's path.
-    def shallow(old_nets, net):
-        limit = new_sim.levels.get(net, 0) + DEPTH_ALLOWANCE
-        return sorted(old_net for old_net in old_nets if old_sim.levels.get(old_net, 0) <= limit)
+        # An old net is taken for a new one only if it lies at most a few gates deeper. Inside a cube, the old
+        # iteration adders agree with many nets of the shift, and taking them put their carry chains on the new
+        # cycle's path.
+        def shallow(old_nets, net):
+            limit = new_sim.levels.get(net, 0) + DEPTH_ALLOWANCE
+            return sorted(old_net for old_net in old_nets if old_sim.levels.get(old_net, 0) <= limit)
 
-    def map_net(net):
-        if net in mapping:
-            return mapping[net]
-        key = new_sim.boundary_nets.get(net)
-        if key is not None:
-            mapping[net] = old_boundary[key]
-            return mapping[net]
-        value = new_sim.values[net]
-        constant = not value.any() or not (~value).any()
-        driver = new_sim.drivers[net]
-        master, pins = new.insts[driver[0]]
-        candidates = [] if constant and not master.startswith("sg13g2_tie") else shallow(old_candidates(value), net)
-        if candidates:
-            mapping[net] = candidates[0]
-            return mapping[net]
-        inverted = [] if constant else shallow(old_candidates(~value), net)
-        if inverted:
-            name = f"{prefix}_inv_{len(inverters)}"
-            out = f"{name}_net"
-            inverters.append((name, inverted[0], out))
-            mapping[net] = out
-            return out
-        name = f"{prefix}_cell_{next(numbers)}"
-        out = f"{name}_net"
-        mapping[net] = out
-        connections = {}
-        cell = cells[master]
-        for pin, pin_net in sorted(pins.items()):
-            if pin in cell["inputs"]:
-                connections[pin] = map_net(pin_net)
-            elif pin_net == net:
-                connections[pin] = out
-            else:
-                raise SystemExit(f"eco_patch: {driver[0]} drives more than one net")
-        new_cells.append((name, master, connections))
-        return out
-
-    # A changed input whose new function differs from its old one only inside a cube of a few register,
-    # macro or port bits (step = 15, say) keeps its old cone behind a multiplexer on that cube. The new input
-    # of the multiplexer is the new cone copied as it is inside the cube only: a net there may be any old net
-    # or constant that agrees with it inside the cube. The old cones then stay where they are placed.
-    boundary_names = sorted(net for net in new_sim.boundary_nets)
-    boundary_table = np.stack([new_sim.values[net] for net in boundary_names])
-    constants = {}
-
-    def constant_net(level):
-        if level not in constants:
-            name = f"{prefix}_tie_{'high' if level else 'low'}"
-            out = f"{name}_net"
-            master, pin = ("sg13g2_tiehi", "L_HI") if level else ("sg13g2_tielo", "L_LO")
-            new_cells.append((name, master, {pin: out}))
-            constants[level] = out
-        return constants[level]
-
-    def cube_of(difference):
-        if np.unpackbits(difference.view(np.uint8)).sum() < CUBE_SUPPORT:
-            return None
-        positive = np.flatnonzero(~((~boundary_table & difference).any(axis=1)))
-        negative = np.flatnonzero(~((boundary_table & difference).any(axis=1)))
-        literals = [(boundary_names[i], False) for i in positive] + [(boundary_names[i], True) for i in negative]
-        if not literals or len(literals) > CUBE_LITERALS:
-            return None
-        region = ~np.zeros(WORDS, dtype=np.uint64)
-        for net, inverted in literals:
-            region &= ~new_sim.values[net] if inverted else new_sim.values[net]
-        return tuple(sorted(literals)), region
-
-    region_index = {}
-    region_mapping = {}
-
-    def map_in_region(net, key, region):
-        if (key, net) in region_mapping:
-            return region_mapping[(key, net)]
-        if net in new_sim.boundary_nets:
-            result = old_boundary[new_sim.boundary_nets[net]]
-            region_mapping[(key, net)] = result
-            return result
-        value = new_sim.values[net] & region
-        if not value.any() or np.array_equal(value, region):
-            result = constant_net(1 if value.any() else 0)
-            region_mapping[(key, net)] = result
-            return result
-        if key not in region_index:
-            index = {}
-            for old_net, old_value in old_sim.values.items():
-                index.setdefault((old_value & region).tobytes(), []).append(old_net)
-            region_index[key] = index
-        found = shallow(region_index[key].get(value.tobytes(), []), net)
-        if found:
-            region_mapping[(key, net)] = found[0]
-            return found[0]
-        inverted = shallow(region_index[key].get((~new_sim.values[net] & region).tobytes(), []), net)
-        if inverted:
-            name = f"{prefix}_inv_{len(inverters)}"
-            out = f"{name}_net"
-            inverters.append((name, inverted[0], out))
-            region_mapping[(key, net)] = out
-            return out
-        driver = new_sim.drivers[net]
-        master, pins = new.insts[driver[0]]
-        name = f"{prefix}_cell_{next(numbers)}"
-        out = f"{name}_net"
-        region_mapping[(key, net)] = out
-        connections = {}
-        for pin, pin_net in sorted(pins.items()):
-            if pin in cells[master]["inputs"]:
-                connections[pin] = map_in_region(pin_net, key, region)
-            elif pin_net == net:
-                connections[pin] = out
-            else:
-                raise SystemExit(f"eco_patch: {driver[0]} drives more than one net")
-        new_cells.append((name, master, connections))
-        return out
-
-    selects = {}
-
-    def select_net(literals):
-        if literals in selects:
-            return selects[literals]
-        inputs = []
-        for net, inverted in literals:
+        def map_net(net):
+            if net in mapping:
+                return mapping[net]
+            key = new_sim.boundary_nets.get(net)
+            if key is not None:
+                mapping[net] = old_boundary[key]
+                return mapping[net]
+            value = new_sim.values[net]
+            constant = not value.any() or not (~value).any()
+            driver = new_sim.drivers[net]
+            master, pins = new.insts[driver[0]]
+            candidates = [] if constant and not master.startswith("sg13g2_tie") else shallow(old_candidates(value), net)
+            if candidates:
+                mapping[net] = candidates[0]
+                return mapping[net]
+            inverted = [] if constant else shallow(old_candidates(~value), net)
             if inverted:
                 name = f"{prefix}_inv_{len(inverters)}"
                 out = f"{name}_net"
-                inverters.append((name, old_boundary[new_sim.boundary_nets[net]], out))
-                inputs.append(out)
-            else:
-                inputs.append(old_boundary[new_sim.boundary_nets[net]])
-        while len(inputs) > 1:
-            group = inputs[:4]
+                inverters.append((name, inverted[0], out))
+                mapping[net] = out
+                return out
             name = f"{prefix}_cell_{next(numbers)}"
             out = f"{name}_net"
-            master = {2: "sg13g2_and2_1", 3: "sg13g2_and3_1", 4: "sg13g2_and4_1"}[len(group)]
-            new_cells.append((name, master, dict(zip("ABCD", group), X=out)))
-            inputs = inputs[4:] + [out]
-        selects[literals] = inputs[0]
-        return inputs[0]
+            mapping[net] = out
+            connections = {}
+            cell = cells[master]
+            for pin, pin_net in sorted(pins.items()):
+                if pin in cell["inputs"]:
+                    connections[pin] = map_net(pin_net)
+                elif pin_net == net:
+                    connections[pin] = out
+                else:
+                    raise SystemExit(f"eco_patch: {driver[0]} drives more than one net")
+            new_cells.append((name, master, connections))
+            return out
 
-    multiplexers = 0
-    reconnections = []
-    for name, pin, net in changed:
-        old_net = old.insts[name][1][pin]
-        cube = cube_of(new_sim.values[net] ^ old_sim.values[old_net])
-        if cube is None:
-            reconnections.append((name, pin, map_net(net)))
-            continue
-        literals, region = cube
-        data = map_in_region(net, literals, region)
-        mux = f"{prefix}_mux_{multiplexers}"
-        out = f"{mux}_net"
-        new_cells.append((mux, "sg13g2_mux2_1", {"A0": old_net, "A1": data, "S": select_net(literals), "X": out}))
-        reconnections.append((name, pin, out))
-        multiplexers += 1
+        # A changed input whose new function differs from its old one only inside a cube of a few register,
+        # macro or port bits (step = 15, say) keeps its old cone behind a multiplexer on that cube. The new input
+        # of the multiplexer is the new cone copied as it is inside the cube only: a net there may be any old net
+        # or constant that agrees with it inside the cube. The old cones then stay where they are placed.
+        boundary_names = sorted(net for net in new_sim.boundary_nets)
+        boundary_table = np.stack([new_sim.values[net] for net in boundary_names])
+        constants = {}
+
+        def constant_net(level):
+            if level not in constants:
+                name = f"{prefix}_tie_{'high' if level else 'low'}"
+                out = f"{name}_net"
+                master, pin = ("sg13g2_tiehi", "L_HI") if level else ("sg13g2_tielo", "L_LO")
+                new_cells.append((name, master, {pin: out}))
+                constants[level] = out
+            return constants[level]
+
+        # A bit of the register's own bus is never taken as a literal: x[23] looked like one of x[23]'s cube
+        # on random patterns, but a carry through x[22:10] changes the old function without it, which the
+        # comparison with the RTL found and the patterns did not.
+        def cube_of(difference, register):
+            if np.unpackbits(difference.view(np.uint8)).sum() < CUBE_SUPPORT:
+                return None
+            own_bus = bus_key(register_key(register))[0]
+            positive = np.flatnonzero(~((~boundary_table & difference).any(axis=1)))
+            negative = np.flatnonzero(~((boundary_table & difference).any(axis=1)))
+            literals = [(boundary_names[i], False) for i in positive] + [(boundary_names[i], True) for i in negative]
+            literals = [(net, inverted) for net, inverted in literals
+                        if new_sim.boundary_nets[net][0] == "port" or
+                        bus_key(register_key(new_sim.boundary_nets[net][1]))[0] != own_bus]
+            if not literals or len(literals) > CUBE_LITERALS:
+                return None
+            region = ~np.zeros(WORDS, dtype=np.uint64)
+            for net, inverted in literals:
+                region &= ~new_sim.values[net] if inverted else new_sim.values[net]
+            return tuple(sorted(literals)), region
+
+        region_index = {}
+        region_mapping = {}
+
+        def map_in_region(net, key, region):
+            if (key, net) in region_mapping:
+                return region_mapping[(key, net)]
+            if net in new_sim.boundary_nets:
+                result = old_boundary[new_sim.boundary_nets[net]]
+                region_mapping[(key, net)] = result
+                return result
+            value = new_sim.values[net] & region
+            if not value.any() or np.array_equal(value, region):
+                result = constant_net(1 if value.any() else 0)
+                region_mapping[(key, net)] = result
+                return result
+            if key not in region_index:
+                index = {}
+                for old_net, old_value in old_sim.values.items():
+                    index.setdefault((old_value & region).tobytes(), []).append(old_net)
+                region_index[key] = index
+            found = shallow(region_index[key].get(value.tobytes(), []), net)
+            if found:
+                region_mapping[(key, net)] = found[0]
+                return found[0]
+            inverted = shallow(region_index[key].get((~new_sim.values[net] & region).tobytes(), []), net)
+            if inverted:
+                name = f"{prefix}_inv_{len(inverters)}"
+                out = f"{name}_net"
+                inverters.append((name, inverted[0], out))
+                region_mapping[(key, net)] = out
+                return out
+            driver = new_sim.drivers[net]
+            master, pins = new.insts[driver[0]]
+            name = f"{prefix}_cell_{next(numbers)}"
+            out = f"{name}_net"
+            region_mapping[(key, net)] = out
+            connections = {}
+            for pin, pin_net in sorted(pins.items()):
+                if pin in cells[master]["inputs"]:
+                    connections[pin] = map_in_region(pin_net, key, region)
+                elif pin_net == net:
+                    connections[pin] = out
+                else:
+                    raise SystemExit(f"eco_patch: {driver[0]} drives more than one net")
+            new_cells.append((name, master, connections))
+            return out
+
+        selects = {}
+
+        def select_net(literals):
+            if literals in selects:
+                return selects[literals]
+            inputs = []
+            for net, inverted in literals:
+                if inverted:
+                    name = f"{prefix}_inv_{len(inverters)}"
+                    out = f"{name}_net"
+                    inverters.append((name, old_boundary[new_sim.boundary_nets[net]], out))
+                    inputs.append(out)
+                else:
+                    inputs.append(old_boundary[new_sim.boundary_nets[net]])
+            while len(inputs) > 1:
+                group = inputs[:4]
+                name = f"{prefix}_cell_{next(numbers)}"
+                out = f"{name}_net"
+                master = {2: "sg13g2_and2_1", 3: "sg13g2_and3_1", 4: "sg13g2_and4_1"}[len(group)]
+                new_cells.append((name, master, dict(zip("ABCD", group), X=out)))
+                inputs = inputs[4:] + [out]
+            selects[literals] = inputs[0]
+            return inputs[0]
+
+        multiplexers = 0
+        reconnections = []
+        for name, pin, net in changed:
+            old_net = old.insts[name][1][pin]
+            cube = None if name in exact else cube_of(new_sim.values[net] ^ old_sim.values[old_net], name)
+            if cube is None:
+                reconnections.append((name, pin, map_net(net)))
+                continue
+            literals, region = cube
+            data = map_in_region(net, literals, region)
+            mux = f"{prefix}_mux_{multiplexers}"
+            out = f"{mux}_net"
+            new_cells.append((mux, "sg13g2_mux2_1", {"A0": old_net, "A1": data, "S": select_net(literals), "X": out}))
+            reconnections.append((name, pin, out))
+            multiplexers += 1
+
+        # Old cells left without a load
+        loads = {net: list(items) for net, items in old_sim.loads.items()}
+        for name, pin, _ in reconnections:
+            net = old.insts[name][1][pin]
+            loads[net] = [item for item in loads[net] if item != (name, pin)]
+        for _, old_net, _ in inverters:
+            loads.setdefault(old_net, []).append(("new", "A"))
+        for _, _, connections in new_cells:
+            for pin, net in connections.items():
+                loads.setdefault(net, []).append(("new", pin))
+        removed = []
+        dead = [net for name, pin, _ in reconnections for net in [old.insts[name][1][pin]] if not loads.get(net)]
+        dead_cells = set()
+        while dead:
+            net = dead.pop()
+            driver = old_sim.drivers.get(net)
+            if driver is None or driver[0] in ("port", "output") or driver[0] in dead_cells:
+                continue
+            master, pins = old.insts[driver[0]]
+            outputs = [pin_net for pin, pin_net in pins.items() if pin in cells[master]["functions"]]
+            if any(loads.get(out) for out in outputs):
+                continue
+            dead_cells.add(driver[0])
+            removed.append(driver[0])
+            for pin, pin_net in pins.items():
+                if pin in cells[master]["inputs"]:
+                    loads[pin_net] = [item for item in loads[pin_net] if item != (driver[0], pin)]
+                    if not loads[pin_net]:
+                        dead.append(pin_net)
+
+        return new_cells, inverters, reconnections, removed, multiplexers
+
+    # The patch is chosen on one set of random patterns and checked on eight other sets, half of them uniform bits: the old database with the
+    # patch applied must give every changed register input the new netlist's function. An input that fails
+    # the check loses its multiplexer and gets its new cone copied whole, and a second failure stops here.
+    exact = set()
+    for attempt in range(3):
+        new_cells, inverters, reconnections, removed, multiplexers = build_patch(exact)
+        patched = Netlist(None)
+        patched.ports = dict(old.ports)
+        patched.insts = {name: (master, dict(pins)) for name, (master, pins) in old.insts.items() if name not in set(removed)}
+        for name, master, connections in new_cells:
+            patched.insts[name] = (master, dict(connections))
+        for name, old_net, out in inverters:
+            patched.insts[name] = ("sg13g2_inv_1", {"A": old_net, "Y": out})
+        for name, pin, net in reconnections:
+            patched.insts[name][1][pin] = net
+        failed = set()
+        for check in range(CHECK_SETS):
+            check_values = boundary_tables([(patched, cells), (new, cells)], seed=SEED + 1 + check, uniform=check % 2 == 0)
+            patched_sim = Simulation(patched, cells, check_values)
+            check_sim = Simulation(new, cells, check_values)
+            failed.update((name, pin) for name, pin, net in changed
+                          if not np.array_equal(patched_sim.values[patched.insts[name][1][pin]], check_sim.values[net]))
+        failed = sorted(failed)
+        report.append(f"check {attempt + 1} on {CHECK_SETS * WORDS * 64} other patterns: {len(failed)} of {len(changed)} inputs differ")
+        if not failed:
+            break
+        if any(name in exact for name, pin in failed):
+            raise SystemExit(f"eco_patch: copied cones still differ at {failed[:4]}")
+        exact.update(name for name, pin in failed)
+    else:
+        raise SystemExit("eco_patch: no patch passed its check")
     report.append(f"inputs kept behind a multiplexer: {multiplexers} of {len(changed)}")
-
-    # Old cells left without a load
-    loads = {net: list(items) for net, items in old_sim.loads.items()}
-    for name, pin, _ in reconnections:
-        net = old.insts[name][1][pin]
-        loads[net] = [item for item in loads[net] if item != (name, pin)]
-    for _, old_net, _ in inverters:
-        loads.setdefault(old_net, []).append(("new", "A"))
-    for _, _, connections in new_cells:
-        for pin, net in connections.items():
-            loads.setdefault(net, []).append(("new", pin))
-    removed = []
-    dead = [net for name, pin, _ in reconnections for net in [old.insts[name][1][pin]] if not loads.get(net)]
-    dead_cells = set()
-    while dead:
-        net = dead.pop()
-        driver = old_sim.drivers.get(net)
-        if driver is None or driver[0] in ("port", "output") or driver[0] in dead_cells:
-            continue
-        master, pins = old.insts[driver[0]]
-        outputs = [pin_net for pin, pin_net in pins.items() if pin in cells[master]["functions"]]
-        if any(loads.get(out) for out in outputs):
-            continue
-        dead_cells.add(driver[0])
-        removed.append(driver[0])
-        for pin, pin_net in pins.items():
-            if pin in cells[master]["inputs"]:
-                loads[pin_net] = [item for item in loads[pin_net] if item != (driver[0], pin)]
-                if not loads[pin_net]:
-                    dead.append(pin_net)
 
     report.append(f"new cells: {len(new_cells)}, new inverters: {len(inverters)}, cells removed: {len(removed)}")
     masters = {}

@@ -221,9 +221,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Summed-area table of the free area, then the window of k by k bins whose free area takes the patch at 40%
+# Summed-area table of the free area, then the window of k by k bins whose free area takes the patch at 25%
 # and whose centre lies nearest the patch's own centre, for the smallest k that has one within twice its size.
-# At 60% the patch's global route overflowed by 15,519 in and around V1.
+# At 60% the patch's global route overflowed by 15,519 in and around V1, and at 40% a window over the
+# corner of u_asc0 left the global placer too little room (GPL-0301), so the window takes the patch at 25%.
 for {set i 0} {$i <= $columns} {incr i} {
     set table($i,0) 0.0
 }
@@ -251,7 +252,7 @@ for {set size 2} {$size <= 40 && $window eq {}} {incr size} {
         for {set j 0} {$j + $size <= $rows} {incr j} {
             set room [expr {$table([expr {$i + $size}],[expr {$j + $size}]) - $table($i,[expr {$j + $size}])
                 - $table([expr {$i + $size}],$j) + $table($i,$j)}]
-            if {0.4 * $room < $new_area} continue
+            if {0.25 * $room < $new_area} continue
             set x [expr {$core_x + ($i + $size / 2.0) * $bin_size}]
             set y [expr {$core_y + ($j + $size / 2.0) * $bin_size}]
             set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
