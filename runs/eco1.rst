@@ -1,0 +1,89 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 normalizes the correlation sum ahead of the phase estimator's CORDIC (interface note, "Phase estimate"), as a functional ECO on each revision's release 1.0 final database. The runs below started from the release 1.0 databases of the release checkout (commit e4067f2's flow), and the attempts were judged on the placement estimate after repair, at the slow corner, before any routing.
+
+The patch
+---------
+
+``eco/eco1.patch`` changes ``rtl/mcc_phase.v`` (the step-15 normalization cycle, a sign-bit count by halving, a shifter on ``x`` and ``y``), the model, its tests and sweep, the case generator (the ``weak`` case and eight pixels built for chosen sums in ``phase``) and the testbench (``+cases``, and ``weak`` played in the ``phase`` run). The patched RTL synthesizes to 37,607 cells against 36,501, 10,166 um2 more standard-cell area, with the same 4,374 register names.
+
+``flow/eco_patch.py`` against A's release database:
+
+::
+
+    register and macro inputs changed: 142
+    inputs kept behind a multiplexer: 138 of 142
+    new cells: 1769, new inverters: 47, cells removed: 9
+
+The 142 inputs are ``x`` and ``y`` (104), ``z`` (32) and ``step`` (4) of both engines, whose next-state functions also differ in a yosys comparison of the two RTL versions with registers matched by name. 138 of them differ only where ``step = 15`` and keep their old cones behind a multiplexer. Run on a copy of the patched netlist with one register renamed, the script stopped with ``eco_patch: ('output', 'u_phase.busy_renamed', 'Q') of the new netlist is not in the database``.
+
+Attempts
+--------
+
+Each row is one change of the design of the patch or of its placement, on A's database. "Moved" counts cells of release 1.0 whose place changed; rows 1 to 4 were placement trials whose last legalization left every cell free, so their count was not kept.
+
+===  ===================================================================  ==========  ==========  ======
+#    Patch and placement                                                  New cells   Setup (ns)  Moved
+===  ===================================================================  ==========  ==========  ======
+1    First version (shift in the load cycle), new cones copied whole,     1,933       -13.65      not kept
+     legalized one by one from the mean of their pins
+2    As 1, sign-bit count on one's complements (no negation)              1,826       -7.26       not kept
+3    As 2, all new cells moved together into a window of free rows        1,826       -2.82       not kept
+4    Second version, old cones behind multiplexers, window, priority      1,641       -2.74       not kept
+     chain for the shift amount
+5    As 4, shift amount by halving (22 gates of chain down to 5 levels)   1,693       -2.30       2,560
+6    As 5, release 1.0 cells sized back after repair                      1,693       -5.88       0
+7    As 6, new cells placed by the global placer inside the window        1,816       -3.26       0
+8    As 7, an old net reused only if at most two gates deeper             1,816       -2.13       0
+===  ===================================================================  ==========  ==========  ======
+
+Each attempt followed from the worst path of the one before:
+
+- 1 to 3. The first version put about 30 gate levels between the correlation read registers and ``x``: two negations, a leading-zero count and the shifter. The channel near the estimator is about 78% full in 25 um bins, so legalization spread the new cells over up to 200 um, and every gate drove tens of microns of wire. A window of free rows over V1, 540 um away, kept the patch together but left the path too deep. We dropped the first version for the normalization cycle.
+- 4. With the old cones kept, the iteration paths stay as they were plus one multiplexer, and only the new cycle's path crosses to the window and back. Its worst path ran through a chain of 22 two-input gates, the priority encoder as synthesis mapped the loop.
+- 5. A halving search put the shift amount 5 levels deep. But repair sized up 721 cells of release 1.0, and legalizing them with their neighbours moved 2,560, beyond the budget of 957 (2% of A's 47,858 standard cells, removed cells counted).
+- 6. Sizing those cells back kept every old cell in place, at -5.88 ns. The window's cells had been moved together at their relative places and then legalized one by one, which carried them 90 um on average.
+- 7, 8. The global placer, with every old cell fixed and the new cells in a region of the window, kept joined cells together. The worst path then ran through an old iteration adder, whose nets agree with the shift inside the cube and had been reused. An old net is now reused only if it lies at most two gates deeper than the new one.
+
+Attempt 8 is the ECO stage as committed. At a fill of 60% of the window's free area, an earlier run's global route of the patch overflowed by 15,519, so the window is sized for 40%.
+
+The ECO stage on both revisions
+-------------------------------
+
+With attempt 8, the functional stage ran on both release 1.0 databases (runs ``eco1_edit_a`` and ``eco1_edit_b``, 8 and 6 threads):
+
+====================================  ==============  ==============
+Figure                                Revision A      Revision B
+====================================  ==============  ==============
+Cells added, removed, moved           1,816, 9, 0     1,816, 9, 0
+Setup on the placement estimate (ns)  -2.132          -9.399
+Nets routed again                     2,787           2,787
+Global-route overflow                 11,613          33,677
+Detailed route when stopped           18,778 at 50%   36,015 at 30%
+                                      of iteration 0  of iteration 0
+====================================  ==============  ==============
+
+Both were stopped in the first iteration of the detailed route, since a route with that much overflow does not converge in the time left, and no database of the ECO was routed. B's worse figures come from its fuller rows after the strip was given up; its worst path runs through the same window. An earlier run at 60% of the window's free area had 15,519 of overflow on A.
+
+Function
+--------
+
+The netlist written right after the patch (``patch.v``) was checked by sign-off's ``rtl``, ``equiv`` and ``gatesim`` groups against the patched RTL, through a configuration that pointed at it in place of the routed database (not committed):
+
+- The patch of the runs above failed ``rtl``: ``4 of 4396 registers' next states differ from the RTL: u_phase.engine[0].x[23], u_phase.engine[0].x[24], u_phase.engine[1].x[23], u_phase.engine[1].x[24]``. ``gatesim`` passed all 24 runs on it, so the bench did not reach the difference. The synthesized patched netlist passed ``rtl`` (7 of 7 items), so the fault was the patch's. The cubes of ``x[23]`` and ``x[24]`` held a literal on the register's own bit, which every random pattern set supported, although a carry through ``x[22:10]`` at step 15 changes the old function without it. The random checks over 32,768 further patterns did not find it either.
+- With own-bus literals excluded, the patch has 1,399 new cells and 43 inverters, and its netlist passes ``rtl`` (7 of 7 items, 117 of 16,218 compare points resting on 20,000 random cycles, against 107 for the synthesized netlist, all in the rotators' angle registers) and ``gatesim`` (24 of 24 runs, the ``weak`` case included). This netlist was not placed, routed or timed.
+
+What is open
+------------
+
+- Routing: the window that keeps the patch together lies over V1, the correlator's route to ch1 and ch3, and the patch's nets overflow it. A smaller patch (a shift in steps of four, for example, which the specification would have to state) or a window where the routing is free are the next steps.
+- Timing: -2.1 ns (A) and -9.4 ns (B) on the placement estimate before the timing ECO stage, which was not reached.
+- The sign-off configurations ``bistre_mcc_eco1`` and ``bistre_mcc_b_eco1`` have not run beyond the groups above, and ``make signoff`` with the ECO has not run.
+- ``eco_patch.py`` chooses the patch by random patterns, and a wrong choice is found only by sign-off's comparison with the RTL. A formal check of each patched input inside the script would catch it before placement.
+
+Not checked
+-----------
+
+- These runs start from release 1.0's databases, not from the databases of the fixed flow (release 1.0.1), which were not built in this session.
+- The random patterns choose the patch but do not prove it; sign-off's equivalence check does.

@@ -8,6 +8,8 @@ Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound 
 
 **Release 1.0, figures from commit e4067f2: revisions A and B are signed off, with SIGNOFF PASS in the recorded and the release run of each, and every own script passes on both.** Both revisions were built in one checkout by `make -j2 signoff THREADS=8`: a clean clone of 8e37d37 built to A's GDS, then brought to e4067f2, whose only change to A's stages is the ECO script, so that A's ECO and final stages and all of B ran again with that flow. The own scripts passed on both revisions in that run. Each configuration was then signed off in the same checkout by `signoff run --record` and `signoff run --release` (runs `release_1_0_a` and `release_1_0_b`, record "Release 1.0", `runs/release_1_0.rst`), because the command refuses the two flags together, which stopped the runs inside make. Revision A is the full outline. Revision B is the same netlist on an outline 56.7 um shorter, made by a script on A's final database (`flow/revision_b.tcl`), with its own configuration `signoff/bistre_mcc_b.toml` under the same limits. `signoff/pending` is empty.
 
+**Release 1.1 is not built yet.** It normalizes the correlation sum ahead of the phase estimator's CORDIC (interface note, "Phase estimate"), as a functional ECO on each revision's release 1.0 database: the patch in `eco/`, `flow/eco_patch.py` and `flow/functional_eco.tcl`, with the configurations `signoff/bistre_mcc_eco1.toml` and `signoff/bistre_mcc_b_eco1.toml`. Its patched RTL passes the bench (the new weak-echo case included) and its patched netlist passes sign-off's comparison with the RTL and its gate-level runs, but its placement in the released layouts has not routed yet (record "Release 1.1 ECO"). Two flow fixes since release 1.0 change its databases and are not yet built from a clean checkout: clock splits in name order, since a sort of object handles made builds differ (record "Repeatability of revision A's build"), and the timing ECO's diode and clock-root handling, which cut its detailed routes' violations from thousands to the touched nets (record "Detailed routes of the timing ECO"). That build is to be signed off again as release 1.0.1 before the ECO runs on it.
+
 ## Targets and results
 
 Figures come from release 1.0 (`release_1_0_a`, `release_1_0_b`). Clock figures are sign-off's unless marked as the project's own `check_clock`.
@@ -43,6 +45,8 @@ Open items and known weaknesses, none of them a miss of a target:
 - Two builds of A's unchanged scripts differ from the clock tree on by a few picoseconds, and one of them needed a third ECO round for a 7 ps hold miss. The ECO now runs that round when hold alone is short.
 - In B the quadratic targets of a few correlator gates that join logic on both sides of `u_asc0` fall over the macro, and legalization puts them up to 400 um apart. The ECO buffers those nets (B's setup went from -7.3 ns before it to +0.180 ns).
 - The in-make sign-off runs of release 1.0 stopped on the refused pair of flags, and the same runs by hand stand in for them (record "Release 1.0").
+- Release 1.1's ECO: its global route overflows in V1 (11,613 on A, 33,677 on B) and its setup on the placement estimate is -2.1 ns (A) and -9.4 ns (B); `eco_patch.py` chooses the patch on random patterns, so only sign-off's comparison with the RTL proves it.
+- The timing ECO's round 2 still held one router thread for 9 minutes in one test (record "Detailed routes of the timing ECO").
 
 ## RTL freeze
 
@@ -56,7 +60,8 @@ The RTL was frozen at commit 0605380, and the first full pass to GDS was built f
 | `tb/` | self-checking testbench and the SRAM models it uses |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the modes `func`, `scan_shift` and `bist` |
-| `flow/` | Tcl flow: synthesis, floorplan, power grid, placement, scan stitching, clock trunk and tree, global and detailed routing, ECO, final views, GDS stream, feed points, layout picture, and revision B's script with its placement and moved-cell count |
+| `flow/` | Tcl flow: synthesis, floorplan, power grid, placement, scan stitching, clock trunk and tree, global and detailed routing, ECO, final views, GDS stream, feed points, layout picture, revision B's script with its placement and moved-cell count, and the functional ECO of release 1.1 |
+| `eco/` | the patch of release 1.1 to the RTL, model, tests and testbench, applied by make to a copy in `build/eco1/src` |
 | `tests/` | the project's own checks: four-state and reset simulations, floorplan and scan targets, scan shift, clock insertion, skew and slew, the strip placement's arithmetic, each also on the final database and netlist where it applies |
 | `signoff/` | sign-off configurations of both revisions, the locked limits, the feed points and the open items |
 | `doc/` | plan, interface, design review and integration notes |
@@ -76,6 +81,8 @@ make release                                   # the release runs of both config
 make check_floorplan check_four_state check_reset check_scan_shift check_clock check_strip_place   # own checks
 make own_checks_final own_checks_final_b       # own checks on each revision's final database and netlist
 make views                                     # hand-off views of both revisions into build/flow/views and build/flow_b/views
+make eco1_source                               # release 1.1: the patch applied to a copy, with its case files
+make eco1 signoff_eco                          # release 1.1: the ECO on both revisions' final databases and its sign-off
 make feed_points feed_points_b                 # rewrite the feed points of each grid in signoff/
 signoff run signoff/bistre_mcc.toml --only lock,design,bench,coverage,mutants
 bash .ci/run                                   # the landing checks
