@@ -64,7 +64,7 @@ Detailed route when stopped           18,778 at 50%   36,015 at 30%
                                       of iteration 0  of iteration 0
 ====================================  ==============  ==============
 
-Both were stopped in the first iteration of the detailed route, since a route with that much overflow does not converge in the time left, and no database of the ECO was routed. B's worse figures come from its fuller rows after the strip was given up; its worst path runs through the same window. An earlier run at 60% of the window's free area had 15,519 of overflow on A.
+Both were stopped in the first iteration of the detailed route, since a route with that much overflow does not converge in the time left, and no database of the ECO was routed. B's worse figures come from its fuller rows after the strip was given up; its worst path runs through the same window. On A, the window at 60% of its free area gave 15,519 of overflow and the window at 40% 11,613. With the corrected patch (below) and the window at 25%, which moved it to (510, 888) um, 719 um from the estimator, A's run ``eco1_edit_a3`` gave -3.061 ns on the placement estimate and 13,380 of overflow, and was stopped before its detailed route. Three window sizes did not remove the overflow, so the window's size is not its cause.
 
 Function
 --------
