@@ -355,6 +355,9 @@ def main():
     parser.add_argument("--inserted", nargs="*", default=[], help="output ports that only the layout drives")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--reuse", choices=("shallow", "boundary"), default="shallow",
+                        help="old nets that the patch may take: any of equal function at most a few gates deeper "
+                             "(shallow), or only register, macro and port outputs (boundary)")
     args = parser.parse_args()
 
     cells = liberty_cells(args.liberty)
@@ -426,6 +429,8 @@ def main():
         # iteration adders agree with many nets of the shift, and taking them put their carry chains on the new
         # cycle's path.
         def shallow(old_nets, net):
+            if args.reuse == "boundary":
+                return sorted(old_net for old_net in old_nets if old_net in old_sim.boundary_nets)
             limit = new_sim.levels.get(net, 0) + DEPTH_ALLOWANCE
             return sorted(old_net for old_net in old_nets if old_sim.levels.get(old_net, 0) <= limit)
 

@@ -22,7 +22,8 @@ file mkdir $build/functional
 dump_netlist $build/functional/released.txt
 exec python3 flow/eco_patch.py --liberty [lindex $lib_files(slow) 0] --old $build/functional/released.txt \
     --new $::env(NEW_NETLIST_DUMP) --prefix $prefix --inserted scan_out* \
-    --tcl $build/functional/patch.tcl --report $reports/functional.patch.rpt >@ stdout
+    --tcl $build/functional/patch.tcl --report $reports/functional.patch.rpt \
+    --reuse [expr {[info exists ::env(ECO_REUSE)] ? $::env(ECO_REUSE) : "shallow"}] >@ stdout
 
 set start [dict create]
 foreach inst [$block getInsts] {
@@ -110,6 +111,65 @@ source $build/functional/patch.tcl
 global_connect
 puts "$prefix: [llength $new_cells] cells added"
 
+# TAPS
+# An old net that gains loads in the patch keeps its old loads, and a new buffer beside its driver takes the
+# new ones. The patch's cells lie up to 720 um from the estimator, and without the taps its registers drove
+# those wires themselves: repair then sized up 721 cells of release 1.0, and where they were sized back, a
+# register drove 0.20 pF at 1.0 ns of slew. With a tap, an old driver sees one more input pin close by.
+set tap_targets [dict create]
+set tapped 0
+set new_names [dict create]
+foreach inst $new_cells {
+    dict set new_names [$inst getName] 1
+}
+# A multiplexer in front of a register stays beside it, so its inputs need no tap.
+set drives_old [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![dict exists $new_names [[$load getInst] getName]] && ![$load isOutputSignal]} {
+                dict set drives_old [$inst getName] 1
+            }
+        }
+    }
+}
+dict for {name net} [dict create {*}[lsort -stride 2 -index 0 $touched]] {
+    set driver ""
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[dict exists $new_names $inst_name] && ![dict exists $drives_old $inst_name]} {
+            lappend new_loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $new_loads] == 0} continue
+    if {[dict exists $new_names [[$driver getInst] getName]]} continue
+    set tap_name ${prefix}_tap_$tapped
+    eco_cell $tap_name sg13g2_buf_2
+    set tap [$block findInst $tap_name]
+    [$tap findITerm A] connect $net
+    set tap_net [odb::dbNet_create $block ${tap_name}_net]
+    [$tap findITerm X] connect $tap_net
+    touch $tap_net
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+        set box [[$driver getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    dict set tap_targets $tap_name [list $x $y]
+    incr tapped
+}
+global_connect
+puts "$prefix: $tapped old nets tapped by a buffer beside their driver"
+
 # PLACEMENT
 # Each new cell starts at the mean of the pins that it connects, found by repeated averaging since new cells
 # also connect to each other, and is then legalized with every other cell locked.
@@ -117,8 +177,35 @@ set targets [dict create]
 foreach inst $new_cells {
     dict set targets [$inst getName] {}
 }
+dict for {name point} $tap_targets {
+    dict set targets $name $point
+}
+# A multiplexer in front of a register goes to the old pins that it drives. At the mean of all its pins, the
+# window's side pulled it hundreds of microns from its register, and 285 old nets to it became long wires.
+dict for {name flag} $drives_old {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[dict exists $new_names [[$load getInst] getName]] || [$load isOutputSignal]} continue
+            lassign [$load getAvgXY] found x y
+            if {$found} {
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+    }
+    if {$count} {
+        dict set tap_targets $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        dict set targets $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+}
 for {set pass 0} {$pass < 40} {incr pass} {
     foreach inst $new_cells {
+        if {[dict exists $tap_targets [$inst getName]]} continue
         set sum_x 0.0
         set sum_y 0.0
         set count 0
@@ -174,6 +261,9 @@ foreach inst $new_cells {
         }
     }
 }
+dict for {name point} $tap_targets {
+    dict set anchored $name 1
+}
 set clustered [dict create]
 dict for {name point} $targets {
     if {![dict exists $anchored $name]} {
@@ -202,6 +292,8 @@ foreach row [$block getRows] {
         set free($i,$j) [expr {$free($i,$j) + double($overlap) * [$box dy]}]
     }
 }
+# The patch may take this share of the window's free area.
+set window_fill [expr {[info exists ::env(ECO_WINDOW_FILL)] ? $::env(ECO_WINDOW_FILL) : 0.25}]
 set new_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -223,20 +315,49 @@ foreach inst [$block getInsts] {
 
 # Summed-area table of the free area, then the window of k by k bins whose free area takes the patch at 25%
 # and whose centre lies nearest the patch's own centre, for the smallest k that has one within twice its size.
-# At 60% the patch's global route overflowed by 15,519 in and around V1, and at 40% a window over the
-# corner of u_asc0 left the global placer too little room (GPL-0301), so the window takes the patch at 25%.
-for {set i 0} {$i <= $columns} {incr i} {
-    set table($i,0) 0.0
-}
-for {set j 0} {$j <= $rows} {incr j} {
-    set table(0,$j) 0.0
-}
-for {set i 1} {$i <= $columns} {incr i} {
-    for {set j 1} {$j <= $rows} {incr j} {
-        set table($i,$j) [expr {max(0.0, $free([expr {$i - 1}],[expr {$j - 1}])) + $table([expr {$i - 1}],$j)
-            + $table($i,[expr {$j - 1}]) - $table([expr {$i - 1}],[expr {$j - 1}])}]
+# At 40% a window over the corner of u_asc0 left the global placer too little room (GPL-0301), and at 50% it
+# diverged (GPL-0305); at 15% the window grew to 460 um and setup on the placement estimate fell to -4.426 ns
+# against -1.831 at 25%. So the window takes the patch at 25%.
+proc build_table {} {
+    global columns rows free table
+    for {set i 0} {$i <= $columns} {incr i} {
+        set table($i,0) 0.0
+    }
+    for {set j 0} {$j <= $rows} {incr j} {
+        set table(0,$j) 0.0
+    }
+    for {set i 1} {$i <= $columns} {incr i} {
+        for {set j 1} {$j <= $rows} {incr j} {
+            set table($i,$j) [expr {max(0.0, $free([expr {$i - 1}],[expr {$j - 1}])) + $table([expr {$i - 1}],$j)
+                + $table($i,[expr {$j - 1}]) - $table([expr {$i - 1}],[expr {$j - 1}])}]
+        }
     }
 }
+
+proc find_window {need} {
+    global columns rows table core_x core_y bin_size centre_x centre_y window_fill
+    for {set size 2} {$size <= 40} {incr size} {
+        set best {}
+        for {set i 0} {$i + $size <= $columns} {incr i} {
+            for {set j 0} {$j + $size <= $rows} {incr j} {
+                set room [expr {$table([expr {$i + $size}],[expr {$j + $size}]) - $table($i,[expr {$j + $size}])
+                    - $table([expr {$i + $size}],$j) + $table($i,$j)}]
+                if {$window_fill * $room < $need} continue
+                set x [expr {$core_x + ($i + $size / 2.0) * $bin_size}]
+                set y [expr {$core_y + ($j + $size / 2.0) * $bin_size}]
+                set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                if {$best eq {} || $distance < [lindex $best 0]} {
+                    set best [list $distance $i $j]
+                }
+            }
+        }
+        if {$best ne {} && [lindex $best 0] <= 2 * $size * $bin_size} {
+            return [list $size {*}[lrange $best 1 2]]
+        }
+    }
+    return {}
+}
+
 set sum_x 0.0
 set sum_y 0.0
 dict for {name point} $clustered {
@@ -245,36 +366,36 @@ dict for {name point} $clustered {
 }
 set centre_x [expr {$sum_x / max(1, [dict size $clustered])}]
 set centre_y [expr {$sum_y / max(1, [dict size $clustered])}]
-set window {}
-for {set size 2} {$size <= 40 && $window eq {}} {incr size} {
-    set best {}
-    for {set i 0} {$i + $size <= $columns} {incr i} {
-        for {set j 0} {$j + $size <= $rows} {incr j} {
-            set room [expr {$table([expr {$i + $size}],[expr {$j + $size}]) - $table($i,[expr {$j + $size}])
-                - $table([expr {$i + $size}],$j) + $table($i,$j)}]
-            if {0.25 * $room < $new_area} continue
-            set x [expr {$core_x + ($i + $size / 2.0) * $bin_size}]
-            set y [expr {$core_y + ($j + $size / 2.0) * $bin_size}]
-            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-            if {$best eq {} || $distance < [lindex $best 0]} {
-                set best [list $distance $i $j]
-            }
+
+# The patch may be shared among several windows, each found for its share with the windows before it taken
+# out of the free area, so that the wires to the estimator leave it on more than one side. Tried once with two
+# windows: the second fell on the estimator's own crowded rows, and setup on the placement estimate was
+# -5.516 ns, so one window stays the default.
+set window_count [expr {[info exists ::env(ECO_WINDOWS)] ? $::env(ECO_WINDOWS) : 1}]
+set windows {}
+build_table
+for {set w 0} {$w < $window_count} {incr w} {
+    set window [find_window [expr {$new_area / $window_count}]]
+    if {$window eq {}} {
+        error "no window of rows near the patch takes [format %.0f [expr {$new_area / $window_count / $dbu / $dbu}]] um2 of new cells"
+    }
+    lassign $window size window_i window_j
+    lappend windows [list [expr {$core_x + $window_i * $bin_size}] [expr {$core_y + $window_j * $bin_size}] \
+        [expr {$size * $bin_size}]]
+    for {set i $window_i} {$i < $window_i + $size} {incr i} {
+        for {set j $window_j} {$j < $window_j + $size} {incr j} {
+            set free($i,$j) 0.0
         }
     }
-    if {$best ne {} && [lindex $best 0] <= 2 * $size * $bin_size} {
-        set window [list $size {*}[lrange $best 1 2]]
-    }
+    build_table
 }
-if {$window eq {}} {
-    error "no window of rows near the patch takes [format %.0f [expr {$new_area / $dbu / $dbu}]] um2 of new cells"
+lassign [lindex $windows 0] window_x window_y window_span
+foreach window $windows {
+    lassign $window x y span
+    puts [format "$prefix: [dict size $anchored] new cells at their targets, [dict size $clustered] shared by %d windows; a window of %.0f um at (%.0f, %.0f) um, %.0f um from their centre" \
+        $window_count [expr {$span / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        [expr {(abs($x + $span / 2 - $centre_x) + abs($y + $span / 2 - $centre_y)) / double($dbu)}]]
 }
-lassign $window size window_i window_j
-set window_x [expr {$core_x + $window_i * $bin_size}]
-set window_y [expr {$core_y + $window_j * $bin_size}]
-set window_span [expr {$size * $bin_size}]
-puts [format "$prefix: [dict size $anchored] new cells at their targets, [dict size $clustered] in a window of %.0f um at (%.0f, %.0f) um, %.0f um from their centre" \
-    [expr {$window_span / double($dbu)}] [expr {$window_x / double($dbu)}] [expr {$window_y / double($dbu)}] \
-    [expr {(abs($window_x + $window_span / 2 - $centre_x) + abs($window_y + $window_span / 2 - $centre_y)) / double($dbu)}]]
 
 # The clustered cells are then placed inside the window by the global placer, as members of a region of that
 # window, with every old cell fixed, so that cells joined by nets stay close. Moved into the window at their
@@ -283,8 +404,18 @@ puts [format "$prefix: [dict size $anchored] new cells at their targets, [dict s
 foreach inst $new_cells {
     set name [$inst getName]
     if {[dict exists $clustered $name]} {
-        set x [expr {$window_x + $window_span / 2}]
-        set y [expr {$window_y + $window_span / 2}]
+        lassign [dict get $targets $name] tx ty
+        set best {}
+        foreach window $windows {
+            lassign $window wx wy span
+            set cx [expr {$wx + $span / 2}]
+            set cy [expr {$wy + $span / 2}]
+            set d [expr {abs($cx - $tx) + abs($cy - $ty)}]
+            if {$best eq {} || $d < [lindex $best 0]} {
+                set best [list $d $cx $cy]
+            }
+        }
+        lassign $best d x y
     } else {
         lassign [dict get $targets $name] x y
     }
@@ -292,7 +423,74 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 set region [odb::dbRegion_create $block ${prefix}_window]
-odb::dbBox_create $region $window_x $window_y [expr {$window_x + $window_span}] [expr {$window_y + $window_span}]
+set region_mode [expr {[info exists ::env(ECO_REGION)] ? $::env(ECO_REGION) : "window"}]
+if {$region_mode eq "bins"} {
+    # The region is made of the bins nearest the patch's centre that are at least 60% free, taken in order of
+    # distance until their free area holds the patch at the same share. Each clustered cell starts at the
+    # centre of the chosen bin nearest its target. Tried once: the patch spread over 157 bins up to 744 um
+    # away, its global route overflowed by only 118, but setup on the placement estimate was -6.289 ns.
+    set bin_area [expr {double($bin_size) * $bin_size}]
+    set bin_free [expr {[info exists ::env(ECO_BIN_FREE)] ? $::env(ECO_BIN_FREE) : 0.6}]
+    set candidates {}
+    for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $rows} {incr j} {
+            if {$free($i,$j) < $bin_free * $bin_area} continue
+            set x [expr {$core_x + ($i + 0.5) * $bin_size}]
+            set y [expr {$core_y + ($j + 0.5) * $bin_size}]
+            lappend candidates [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $i $j]
+        }
+    }
+    set room 0.0
+    set chosen {}
+    foreach candidate [lsort -real -index 0 $candidates] {
+        if {$window_fill * $room >= $new_area} break
+        lassign $candidate distance i j
+        lappend chosen [list $j $i]
+        set room [expr {$room + $free($i,$j)}]
+    }
+    set boxes 0
+    set run {}
+    foreach bin [lsort -integer -index 1 [lsort -integer -index 0 $chosen]] {
+        lassign $bin j i
+        if {$run ne {} && [lindex $run 0] == $j && [lindex $run 2] == $i - 1} {
+            lset run 2 $i
+            continue
+        }
+        if {$run ne {}} {
+            lassign $run rj ri0 ri1
+            odb::dbBox_create $region [expr {$core_x + $ri0 * $bin_size}] [expr {$core_y + $rj * $bin_size}] \
+                [expr {$core_x + ($ri1 + 1) * $bin_size}] [expr {$core_y + ($rj + 1) * $bin_size}]
+            incr boxes
+        }
+        set run [list $j $i $i]
+    }
+    lassign $run rj ri0 ri1
+    odb::dbBox_create $region [expr {$core_x + $ri0 * $bin_size}] [expr {$core_y + $rj * $bin_size}] \
+        [expr {$core_x + ($ri1 + 1) * $bin_size}] [expr {$core_y + ($rj + 1) * $bin_size}]
+    incr boxes
+    set farthest_bin [lindex [lsort -real -index 0 $candidates] [expr {[llength $chosen] - 1}] 0]
+    puts [format "$prefix: region of %d bins in %d boxes, the farthest %.0f um from the patch's centre" \
+        [llength $chosen] $boxes [expr {$farthest_bin / double($dbu)}]]
+    dict for {name point} $clustered {
+        lassign $point tx ty
+        set best {}
+        foreach bin $chosen {
+            lassign $bin j i
+            set x [expr {$core_x + ($i + 0.5) * $bin_size}]
+            set y [expr {$core_y + ($j + 0.5) * $bin_size}]
+            set d [expr {abs($x - $tx) + abs($y - $ty)}]
+            if {$best eq {} || $d < [lindex $best 0]} {
+                set best [list $d $x $y]
+            }
+        }
+        [$block findInst $name] setLocation [expr {round([lindex $best 1])}] [expr {round([lindex $best 2])}]
+    }
+} else {
+    foreach window $windows {
+        lassign $window x y span
+        odb::dbBox_create $region $x $y [expr {$x + $span}] [expr {$y + $span}]
+    }
+}
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region ${prefix}_window]
 dict for {name point} $clustered {
@@ -306,9 +504,21 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-global_placement -skip_initial_place -density 0.7 -skip_io
-detailed_placement
-foreach inst $locked {
+# The taps and multiplexers stay fixed at their targets through the global placement, which otherwise spread
+# them out of the estimator's crowded rows (taps a median 160 um from their drivers, multiplexers 94 um from
+# their registers), and are legalized after it.
+set anchored_fixed {}
+dict for {name flag} $anchored {
+    set inst [$block findInst $name]
+    $inst setPlacementStatus FIRM
+    lappend anchored_fixed $inst
+}
+# The placer's target density sets how tightly the patch packs inside the window. At 0.7 it filled the part
+# of the window beside the band, and the global route overflowed by 13,156 there with the flow's reserves; at
+# 0.5 by 3,510 and at 0.4 by 3,001. With the ECO's reserves below, 0.5, 0.4, 0.35 and 0.3 overflowed by 142,
+# 82, 50 and 78, and setup on the placement estimate was -1.831, -1.385, -0.729 and -1.114 ns.
+global_placement -skip_initial_place -density [expr {[info exists ::env(ECO_GPL_DENSITY)] ? $::env(ECO_GPL_DENSITY) : 0.35}] -skip_io
+foreach inst $anchored_fixed {
     $inst setPlacementStatus PLACED
 }
 dict for {name point} $clustered {
@@ -316,6 +526,10 @@ dict for {name point} $clustered {
 }
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose -report_file_name $reports/functional.check_placement.rpt
 
 # The patched netlist stands for the new synthesis in the equivalence check against the new RTL.
@@ -341,10 +555,12 @@ puts [format "$prefix: %d cells removed, %d moved" $removed $moved]
 
 # REPAIR BEFORE ROUTING
 # The copied gates come from synthesis without buffers, and a select or a sign bit there drives up to 60
-# loads, so the patch is repaired on the placement estimate before it is routed. Repair sized up 721 cells of
-# release 1.0, and legalizing them with their neighbours moved 2,560, beyond the ECO's budget, so those cells
-# get their old size back and the timing ECO stage after routing sizes what it still needs. New cells and
-# buffers are legalized, and every other cell stays locked.
+# loads, so the patch is repaired on the placement estimate before it is routed. Without the taps above,
+# repair sized up 721 cells of release 1.0, and legalizing them with their neighbours moved 2,560, beyond the
+# ECO's budget. Cells of release 1.0 that repair still sizes get their old size back, and the timing ECO stage
+# after routing sizes what it still needs. Held with dont_touch instead, they stopped repair_design with
+# RSZ-3006 (no buffer may go in front of a dont_touch load). New cells and buffers are legalized, and every
+# other cell stays locked.
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -411,29 +627,67 @@ foreach inst [$block getInsts] {
     }
 }
 
+save_stage edit_placed
+
 # ROUTING
-# The wires of every net whose pins changed are removed; every other net keeps its wires.
+# Every signal net is routed again; the clock nets keep their wires. Routed for the touched nets only, the
+# global router read the 606,894 shapes of the kept wires as blockages of their whole gcells, which left
+# Metal2 157,686 of its 368,843 tracks before the layer adjustments were taken off again (81,760), and the
+# 2,365 nets of the patch overflowed by 11,613 to 13,380 over three sizes of the window, in gcells of no
+# capacity at all. The full route, as the global route stage runs it, sees the true demand of every net.
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         touch [$iterm getNet]
     }
 }
-dict for {name net} $touched {
+puts "$prefix: [dict size $touched] nets touched by the patch"
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr cleared
     }
 }
-puts "$prefix: [dict size $touched] nets to route again"
+puts "$prefix: wires of $cleared signal nets removed, clock nets keep theirs"
 
+# The patch adds about 420 mm of wire, most of it between the estimator at the crowded end of the band and the
+# window, through the channel beside it. With the flow's reserves (Metal2 0.45, Metal3 0.35, Metal4 and Metal5
+# 0.15) that route overflowed by 3,001 to 13,156 over the placements tried, most of it on Metal2 and Metal4
+# in gcells beside the window; with these, the same placements overflowed by 142 and 82. The detailed route
+# then has the tracks that the reserves held back.
 set_routing_layers -signal $signal_layers -clock Metal2-Metal5
-set_route_adjustments
-global_route -allow_congestion -congestion_iterations 30 -verbose \
-    -congestion_report_file $reports/functional.congestion.rpt
+foreach {layer adjustment} {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.05} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+tee -file $reports/functional.groute.log "global_route -allow_congestion -congestion_iterations 50 -verbose \
+    -congestion_report_file $reports/functional.congestion.rpt"
+
+# Detailed routing over a large overflow does not converge. The patch's best placements left 50 to 82 of
+# overflow after 30 rounds, all in a few gcells at the window's corner beside the macros, which the detailed
+# router has room to mend; so the stage goes on at up to 100 and stops above it. The detailed route's own
+# violations are then what counts, and sign-off's DRC.
+set channel [open $reports/functional.groute.log]
+set overflow ""
+foreach line [split [read $channel] \n] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+        set overflow $total
+    }
+}
+close $channel
+if {$overflow eq ""} {
+    error "no congestion total in $reports/functional.groute.log"
+}
+if {$overflow > 100} {
+    error "the global route of the patch overflows by $overflow, see $reports/functional.groute.log"
+}
+puts "$prefix: global route overflow $overflow"
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $reports/functional.drc.rpt -verbose 1
+detailed_route -output_drc $reports/functional.drc.rpt -drc_report_iter_step 5 -verbose 1
 
 restore_clock_rules $clock_rules
 save_stage edit
