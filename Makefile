@@ -229,14 +229,15 @@ $(ECO1_SYNTH)/synth.dump: $(ECO1_SYNTH)/synth.v flow/netlist_dump.tcl flow/synth
 		-log $(ECO1_SYNTH)/logs/dump.log flow/synth_dump.tcl
 	mv $@.part $@
 
-# functional_eco_revision: build folder, build folder of the revision's release 1.0
+# functional_eco_revision: build folder, build folder of the revision's release 1.0, the revision's own
+# settings of the edit stage (a Tcl file, or nothing)
 define functional_eco_revision
 $(1)/edit.stamp: $(2)/final.gds $(ECO1_SYNTH)/synth.dump FORCE
 	@mkdir -p $(1)/logs
-	$$(call stamp,$(2)/final.odb $(ECO1_SYNTH)/synth.dump $(FLOW_FILES) $(SDC_FILES) flow/functional_eco.tcl flow/clock_rules.tcl flow/eco_patch.py flow/netlist_dump.tcl)
+	$$(call stamp,$(2)/final.odb $(ECO1_SYNTH)/synth.dump $(FLOW_FILES) $(SDC_FILES) flow/functional_eco.tcl flow/clock_rules.tcl flow/eco_patch.py flow/netlist_dump.tcl $(3))
 
 $(1)/edit.odb: $(1)/edit.stamp
-	BUILD=$(1) START_DB=$(2)/final.odb NEW_NETLIST_DUMP=$(ECO1_SYNTH)/synth.dump ECO_NAME=eco1 \
+	BUILD=$(1) START_DB=$(2)/final.odb NEW_NETLIST_DUMP=$(ECO1_SYNTH)/synth.dump ECO_NAME=eco1 ECO_SETTINGS=$(3) \
 		$$(call limit,edit) $(OPENROAD) -log $(1)/logs/edit.log flow/functional_eco.tcl
 
 $(1)/route.stamp: $(1)/edit.odb FORCE
@@ -261,8 +262,8 @@ $(1)/final.gds: $(1)/final.stamp
 	mv $(1)/final.part.gds $$@
 endef
 
-$(eval $(call functional_eco_revision,$(ECO1_A),$(BUILD)))
-$(eval $(call functional_eco_revision,$(ECO1_B),$(B_BUILD)))
+$(eval $(call functional_eco_revision,$(ECO1_A),$(BUILD),))
+$(eval $(call functional_eco_revision,$(ECO1_B),$(B_BUILD),flow/eco1_b.tcl))
 endif
 
 # HAND-OFF VIEWS

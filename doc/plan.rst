@@ -379,7 +379,7 @@ Patch and netlist
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-The central channel is full near the phase estimator (about 78% in 25 um bins), so the new cells cannot go next to the registers that they serve. The multiplexers, which drive old cells, stay at the mean of their pins. The rest keep their relative places and are moved together into the nearest window of rows with room for them at 60%, found in 20 um bins. In both revisions that is a 280 um window over V1 at the channel, about 540 um from the estimator's registers, so the patch's own nets stay short and only its inputs and outputs cross the distance. The new cells are legalized with every other cell locked. Repair then runs on the placement estimate, the new buffers and resized cells are legalized with their near neighbours, and the nets whose pins changed lose their wires and are routed again while every other net keeps its wires. Antennas are repaired as in revision B, and the timing ECO and final stages of release 1.0 run unchanged on the result. No macro, pin or clock cell moves.
+The west part of the central channel, where the phase estimator sits, is 90 to 99% full in 50 um bins, so the new cells cannot go next to the registers that they serve. Each old net that gains loads in the patch keeps its old loads, and a new buffer beside its driver (a tap) takes the new ones, so that no register of release 1.0 drives the patch's long wires. The multiplexers go to the register pins that they drive, and taps and multiplexers are legalized there. The rest are placed by the global placer, at a target density of 0.35, inside the nearest window of rows whose free area takes them at 25% (found in 20 um bins; in revision A a 360 um window over V1 and the corner of ``u_corr1_0`` above the central channel, about 720 um from the estimator's registers, where the flow had capped V1's density at 20% to keep it for routing), with every old cell fixed. Repair then runs on the placement estimate; a cell of release 1.0 that it sizes gets its old size back, and new buffers and resized new cells are legalized with every other cell locked. Every signal net is then routed again, globally with smaller layer reserves than the flow's and in full by the detailed router, while the clock nets keep their wires: routing only the touched nets around the kept wires overflowed, since the global router reads kept wires as blockages of whole gcells (run record "Release 1.1 ECO"). Antennas are repaired as in revision B, and the timing ECO and final stages of release 1.0 run unchanged on the result. No macro, pin or clock cell moves.
 
 Sign-off
 ~~~~~~~~

@@ -12,6 +12,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set prefix $::env(ECO_NAME)
+# A revision's own settings of this stage, if it has any.
+if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} {
+    source $::env(ECO_SETTINGS)
+}
 source flow/clock_rules.tcl
 set clock_rules [clear_clock_rules]
 file mkdir $build/functional
@@ -335,11 +339,13 @@ proc build_table {} {
 }
 
 proc find_window {need} {
-    global columns rows table core_x core_y bin_size centre_x centre_y window_fill
+    global columns rows table core_x core_y bin_size centre_x centre_y window_fill window_top skip_low skip_high
     for {set size 2} {$size <= 40} {incr size} {
         set best {}
         for {set i 0} {$i + $size <= $columns} {incr i} {
             for {set j 0} {$j + $size <= $rows} {incr j} {
+                if {$core_y + ($j + $size) * $bin_size > $window_top} continue
+                if {$core_y + ($j + $size) * $bin_size > $skip_low && $core_y + $j * $bin_size < $skip_high} continue
                 set room [expr {$table([expr {$i + $size}],[expr {$j + $size}]) - $table($i,[expr {$j + $size}])
                     - $table([expr {$i + $size}],$j) + $table($i,$j)}]
                 if {$window_fill * $room < $need} continue
@@ -358,6 +364,18 @@ proc find_window {need} {
     return {}
 }
 
+# A revision may keep the window below a height (ECO_WINDOW_TOP, in microns). In revision B, V1 above the
+# central channel also carries the 36 correlator nets that A's strip above u_asc0 carried, and with the window there
+# B's global route overflowed by 6,447 over u_asc0, where B's own full route, without the patch, overflows by 0.
+set window_top [expr {[info exists ::env(ECO_WINDOW_TOP)] ? round($::env(ECO_WINDOW_TOP) * $dbu) : [$core yMax]}]
+# ECO_WINDOW_SKIP, two heights in microns, keeps every window clear of the rows between them.
+set skip_low 0
+set skip_high 0
+if {[info exists ::env(ECO_WINDOW_SKIP)]} {
+    lassign $::env(ECO_WINDOW_SKIP) skip_low skip_high
+    set skip_low [expr {round($skip_low * $dbu)}]
+    set skip_high [expr {round($skip_high * $dbu)}]
+}
 set sum_x 0.0
 set sum_y 0.0
 dict for {name point} $clustered {
@@ -514,7 +532,7 @@ dict for {name flag} $anchored {
     lappend anchored_fixed $inst
 }
 # The placer's target density sets how tightly the patch packs inside the window. At 0.7 it filled the part
-# of the window beside the band, and the global route overflowed by 13,156 there with the flow's reserves; at
+# of the window beside the central channel, and the global route overflowed by 13,156 there with the flow's reserves; at
 # 0.5 by 3,510 and at 0.4 by 3,001. With the ECO's reserves below, 0.5, 0.4, 0.35 and 0.3 overflowed by 142,
 # 82, 50 and 78, and setup on the placement estimate was -1.831, -1.385, -0.729 and -1.114 ns.
 global_placement -skip_initial_place -density [expr {[info exists ::env(ECO_GPL_DENSITY)] ? $::env(ECO_GPL_DENSITY) : 0.35}] -skip_io
@@ -652,13 +670,15 @@ foreach net [$block getNets] {
 }
 puts "$prefix: wires of $cleared signal nets removed, clock nets keep theirs"
 
-# The patch adds about 420 mm of wire, most of it between the estimator at the crowded end of the band and the
-# window, through the channel beside it. With the flow's reserves (Metal2 0.45, Metal3 0.35, Metal4 and Metal5
+# The patch adds about 420 mm of wire, most of it between the estimator, in the crowded west part of the
+# central channel, and the window in V1. With the flow's reserves (Metal2 0.45, Metal3 0.35, Metal4 and Metal5
 # 0.15) that route overflowed by 3,001 to 13,156 over the placements tried, most of it on Metal2 and Metal4
 # in gcells beside the window; with these, the same placements overflowed by 142 and 82. The detailed route
 # then has the tracks that the reserves held back.
 set_routing_layers -signal $signal_layers -clock Metal2-Metal5
-foreach {layer adjustment} {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.05} {
+set eco_route_adjustments [expr {[info exists ::env(ECO_ROUTE_ADJUST)] ? $::env(ECO_ROUTE_ADJUST)
+    : {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.05}}]
+foreach {layer adjustment} $eco_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
@@ -666,7 +686,7 @@ tee -file $reports/functional.groute.log "global_route -allow_congestion -conges
     -congestion_report_file $reports/functional.congestion.rpt"
 
 # Detailed routing over a large overflow does not converge. The patch's best placements left 50 to 82 of
-# overflow after 30 rounds, all in a few gcells at the window's corner beside the macros, which the detailed
+# overflow after 30 rounds, all in a few gcells at the window's corner beside u_corr1_0 and u_asc0, which the detailed
 # router has room to mend; so the stage goes on at up to 100 and stops above it. The detailed route's own
 # violations are then what counts, and sign-off's DRC.
 set channel [open $reports/functional.groute.log]

@@ -74,6 +74,40 @@ The netlist written right after the patch (``patch.v``) was checked by sign-off'
 - The patch of the runs above failed ``rtl``: ``4 of 4396 registers' next states differ from the RTL: u_phase.engine[0].x[23], u_phase.engine[0].x[24], u_phase.engine[1].x[23], u_phase.engine[1].x[24]``. ``gatesim`` passed all 24 runs on it, so the bench did not reach the difference. The synthesized patched netlist passed ``rtl`` (7 of 7 items), so the fault was the patch's. The cubes of ``x[23]`` and ``x[24]`` held a literal on the register's own bit, which every random pattern set supported, although a carry through ``x[22:10]`` at step 15 changes the old function without it. The random checks over 32,768 further patterns did not find it either.
 - With own-bus literals excluded, the patch has 1,399 new cells and 43 inverters, and its netlist passes ``rtl`` (7 of 7 items, 117 of 16,218 compare points resting on 20,000 random cycles, against 107 for the synthesized netlist, all in the rotators' angle registers) and ``gatesim`` (24 of 24 runs, the ``weak`` case included). This netlist was not placed, routed or timed.
 
+Routing the patch
+-----------------
+
+The runs of this section (attempts 9 to 19) started from A's release 1.0 database of the release checkout, at 4 threads. Each change that they tried is in commit 93620a8, where the ones not kept are options of the stage (``ECO_REUSE``, ``ECO_REGION``, ``ECO_WINDOWS``, ``ECO_WINDOW_FILL``, ``ECO_GPL_DENSITY``) and the defaults are attempt 18's. Each placement was judged on the placement estimate after repair and on the global route, before any detailed route.
+
+Why the earlier routes overflowed. The edit stage kept every wire that the patch did not touch and ran a full global route. The global router then read the 606,894 shapes of the kept wires as blockages of their whole gcells: Metal2 kept 157,686 of its 368,843 tracks before the layer adjustments, and 81,760 after them, and the 2,365 nets of the patch overflowed by 11,613 to 13,380 in gcells of no capacity at all, over three sizes of the window. A full global route of release 1.0's own final database, with every signal wire removed and the clock wires kept, needs 365,144 of 1,298,059 gcell tracks and does not overflow (3,386,534 um of wire). The stage therefore routes every signal net again, as the global route stage does, and the clock nets keep their wires.
+
+Taps and anchors. The window lies about 720 um from the estimator, and the registers of the estimator had driven those wires themselves: repair sized up 721 cells of release 1.0 for them, and where they were sized back, a register drove 0.20 pF at 1.0 ns of slew. Held with dont_touch through repair instead, they stopped ``repair_design`` with RSZ-3006 (no buffer may go in front of a dont_touch load). Now an old net that gains loads in the window keeps its old loads, and a new buffer beside its driver takes the new ones (359 taps: 109 on register outputs, 250 on combinational nets that the patch reuses). The multiplexers go to the register pins that they drive, and taps and multiplexers stay fixed through the global placement, which had spread them out of the estimator's crowded rows (taps a median 160 um from their drivers, multiplexers 94 um from their registers; after the fix 9 and 12 um). Repair then sized 0 to 6 cells of release 1.0, which get their old size back.
+
+The west part of the central channel, where the estimator sits, is 90 to 99% full in 50 um bins, and the nearest free rows are in V1, which the floorplan keeps at 20% density for the correlator's links to ch1 and ch3. The window lies over V1 and the corner of ``u_corr1_0``, above the central channel. Most of the overflow below lies in gcells of no capacity over ``u_corr1_0`` and the corner of ``u_asc0``, where the router put routes that found no room in V1.
+
+===  =================================================================  ==========  ===========  ==========
+#    Placement (all with taps; one window at 25% of its free area        Setup (ns)  Overflow,    Overflow,
+     unless noted)                                                                   flow's       ECO
+                                                                                     reserves     reserves
+===  =================================================================  ==========  ===========  ==========
+9    Taps far from their drivers (spread by the global placer)          -1.009      13,107       not run
+10   Taps and multiplexers anchored, placer density 0.7                 -0.925      13,156       2,228
+11   As 10, old nets reused only at registers, macros and ports         not run     not run      not run
+     (2,955 new cells, 386 taps)
+12   As 10, window at 50%                                               GPL-0305    not run      not run
+13   As 10, region of the free bins nearest the patch, 744 um at most   -6.289      118          not run
+14   As 10, two windows                                                 -5.516      not run      not run
+15   As 10, placer density 0.5                                          -1.831      3,510        142
+16   As 15, window at 15% (460 um)                                      -4.426      4,967        not run
+17   As 10, placer density 0.4                                          -1.385      3,001        82
+18   As 10, placer density 0.35                                         -0.729      not run      50
+19   As 10, placer density 0.3                                          -1.114      not run      78
+===  =================================================================  ==========  ===========  ==========
+
+"ECO reserves" are the global route's layer adjustments 0.25, 0.2, 0.05 and 0.05 on Metal2 to Metal5 in place of the flow's 0.45, 0.35, 0.15 and 0.15. Attempt 11 was stopped at its window, 835 um away, since it moved the patch no closer and added taps instead of removing them. Spreading the patch shortens its detours in the global route (attempt 13), but the cells of one cone then lie hundreds of microns apart and the paths through them slow down (attempts 13, 14 and 16).
+
+Attempts 10, 15 and 17 were routed globally with both sets of reserves: the ECO's reserves took their overflow from 13,156, 3,510 and 3,001 to 2,228, 142 and 82. The other global routes with the ECO's reserves ran in the stage itself. Attempt 18 left 50 of overflow, in a few gcells at the window's corner beside the left-hand macro and ``u_asc0`` (at most 3 in one gcell), after 30 rounds of the router. The stage now runs 50 rounds and goes on to the detailed route at an overflow of 100 or less; the detailed route's violations and sign-off's DRC then judge the route.
+
 What is open
 ------------
 

@@ -6,47 +6,55 @@ Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound 
 |---|---|
 | ![Routed layout of revision A, release 1.0](runs/layout_a_1_0.png) | ![Routed layout of revision B, release 1.0](runs/layout_b_1_0.png) |
 
-**Release 1.0, figures from commit e4067f2: revisions A and B are signed off, with SIGNOFF PASS in the recorded and the release run of each, and every own script passes on both.** Both revisions were built in one checkout by `make -j2 signoff THREADS=8`: a clean clone of 8e37d37 built to A's GDS, then brought to e4067f2, whose only change to A's stages is the ECO script, so that A's ECO and final stages and all of B ran again with that flow. The own scripts passed on both revisions in that run. Each configuration was then signed off in the same checkout by `signoff run --record` and `signoff run --release` (runs `release_1_0_a` and `release_1_0_b`, record "Release 1.0", `runs/release_1_0.rst`), because the command refuses the two flags together, which stopped the runs inside make. Revision A is the full outline. Revision B is the same netlist on an outline 56.7 um shorter, made by a script on A's final database (`flow/revision_b.tcl`), with its own configuration `signoff/bistre_mcc_b.toml` under the same limits. `signoff/pending` is empty.
+**Release 1.0.1, figures from a clean build of commit 0d2de9e: revisions A and B are signed off, with SIGNOFF PASS in the recorded and the release run of each, and every own script passes on both.** Release 1.0.1 is release 1.0's design (same RTL, constraints and sign-off configurations) built with two flow fixes that change its databases: the clock tree splits its fanout in name order, since a sort of object handles made two builds of one commit differ (record "Repeatability of revision A's build"), and the timing ECO keeps the diode nets' wires and takes the clock roots' spacing rule off while it routes, which cut its detailed routes' violations from thousands to the touched nets (record "Detailed routes of the timing ECO"). A clean clone ran `make -j2 signoff_a signoff_b SIGNOFF_ARGS=--record THREADS=8`, and `signoff run --release` then ran on both configurations in the same checkout (runs `release_1_0_1_a` and `release_1_0_1_b`, record "Release 1.0.1"). Revision A is the full outline. Revision B is the same netlist on an outline 56.7 um shorter, made by a script on A's final database (`flow/revision_b.tcl`), with its own configuration `signoff/bistre_mcc_b.toml` under the same limits. Release 1.0's figures are kept in the release history below. `signoff/pending` is empty.
 
-**Release 1.1 is not built yet.** It normalizes the correlation sum ahead of the phase estimator's CORDIC (interface note, "Phase estimate"), as a functional ECO on each revision's release 1.0 database: the patch in `eco/`, `flow/eco_patch.py` and `flow/functional_eco.tcl`, with the configurations `signoff/bistre_mcc_eco1.toml` and `signoff/bistre_mcc_b_eco1.toml`. Its patched RTL passes the bench (the new weak-echo case included) and its patched netlist passes sign-off's comparison with the RTL and its gate-level runs, but its placement in the released layouts has not routed yet (record "Release 1.1 ECO"). Two flow fixes since release 1.0 change its databases and are not yet built from a clean checkout: clock splits in name order, since a sort of object handles made builds differ (record "Repeatability of revision A's build"), and the timing ECO's diode and clock-root handling, which cut its detailed routes' violations from thousands to the touched nets (record "Detailed routes of the timing ECO"). That build is to be signed off again as release 1.0.1 before the ECO runs on it.
+**Release 1.1 is not signed off.** It normalizes the correlation sum ahead of the phase estimator's CORDIC (interface note, "Phase estimate"), as a functional ECO on each revision's release 1.0.1 database: the patch in `eco/`, `flow/eco_patch.py` and `flow/functional_eco.tcl`, with the configurations `signoff/bistre_mcc_eco1.toml` and `signoff/bistre_mcc_b_eco1.toml`. Its patched RTL passes the bench (the new weak-echo case included) and its patched netlist passes sign-off's comparison with the RTL and its gate-level runs. Its layout is being built on release 1.0.1's databases: on revision A the patch (1,801 new cells, 9 removed, no cell of release 1.0 moved) routed with 0 detailed-route violations after every signal net was routed again; the antenna, timing ECO and final stages and the sign-off of `bistre_mcc_eco1` had not finished when this was written. Revision B's stage as committed gives the patch two windows, one on each side of the central channel, since one window overflowed B's global route (record "Release 1.1 ECO").
 
 ## Targets and results
 
-Figures come from release 1.0 (`release_1_0_a`, `release_1_0_b`). Clock figures are sign-off's unless marked as the project's own `check_clock`.
+Figures come from release 1.0.1 (`release_1_0_1_a`, `release_1_0_1_b`). Clock figures are sign-off's unless marked as the project's own `check_clock`.
 
 | Target | Specification | Revision A | Revision B | State |
 |---|---|---|---|---|
-| Core clock, setup in `func` and `bist` | 11.36 ns, slow corner, 5% OCV, 0.34 ns uncertainty | +0.820 ns | +0.180 ns | met |
-| Scan shift clock | 40 ns | +11.928 ns (slow) | +11.928 ns (slow) | met |
-| Hold | 50 ps uncertainty, every corner | +0.037 ns (func and bist, fast); +0.039 ns (scan_shift, fast) | +0.033 ns (func and bist, fast); +0.042 ns (scan_shift, fast) | met |
+| Core clock, setup in `func` and `bist` | 11.36 ns, slow corner, 5% OCV, 0.34 ns uncertainty | +0.824 ns | +0.248 ns | met |
+| Scan shift clock | 40 ns | +11.923 ns (slow) | +11.887 ns (slow) | met |
+| Hold | 50 ps uncertainty, every corner | +0.027 ns (func and bist, fast); +0.048 ns (scan_shift, fast) | +0.032 ns (func and bist, fast); +0.047 ns (scan_shift, fast) | met |
 | Zone throughput | 4,096 cycles per zone | 4,096 | 4,096 | met |
 | Zone latency | at most 53 cycles | 33 | 33 | met |
-| Insertion delay | at most 3.0 ns at every sink, SRAM clock pins included | own check 2.522 ns largest (slow) | own check 2.522 ns largest (slow) | met |
-| Skew | within 0.6 ns | 0.366 ns sign-off; own check 0.572 ns (slow, every sink) | 0.365 ns sign-off; own check 0.573 ns (slow, every sink) | met |
-| Clock slew | 150 ps | 66.6 ps largest | 67.9 ps largest | met |
-| Outline and utilization | about 1.6 to 1 at 50%; die at most 4,060,000 um2 | 2,532.96 by 1,587.60 um (4,021,327 um2), 49.7% | 2,532.96 by 1,530.90 um (3,877,708 um2), 55.3%; about 56% planned | met |
-| Moved cells (B) | at most 15% of A's standard cells | | 732 moved and 0 removed by sign-off (1.5%); 765 by the project's own count, which includes the moved diodes | met |
+| Insertion delay | at most 3.0 ns at every sink, SRAM clock pins included | own check 2.524 ns largest (slow) | own check 2.524 ns largest (slow) | met |
+| Skew | within 0.6 ns | 0.363 ns sign-off; own check 0.566 ns (slow, every sink) | 0.366 ns sign-off; own check 0.565 ns (slow, every sink) | met |
+| Clock slew | 150 ps | 69.0 ps largest | 74.1 ps largest | met |
+| Outline and utilization | about 1.6 to 1 at 50%; die at most 4,060,000 um2 | 2,532.96 by 1,587.60 um (4,021,327 um2), 49.6% | 2,532.96 by 1,530.90 um (3,877,708 um2), 55.2%; about 56% planned | met |
+| Moved cells (B) | at most 15% of A's standard cells | | 739 moved and 0 removed by sign-off (1.5%); 756 by the project's own count, which includes the moved diodes | met |
 | Signal and supply layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal above Metal5 | no signal above Metal5 | met |
-| Routing | no violation | 0 router violations, 2.820 m of wire, 318,664 vias | 0 router violations, 2.819 m of wire, 320,951 vias | met |
+| Routing | no violation | 0 router violations, 2.823 m of wire, 317,963 vias | 0 router violations, 2.822 m of wire, 320,701 vias | met |
 | DRC, LVS, antennas | none | 0 DRC markers (main rules), LVS clean with the SRAMs as black boxes, no antenna violation | 0 DRC markers (main rules), LVS clean with the SRAMs as black boxes, no antenna violation | met |
-| Static IR drop | 36 mV per rail | 1.18 mV (0.10%) at 660 and 670 feed points, 53.2 mW | 1.26 mV (0.11%) at 660 and 670 feed points, 53.3 mW | met |
+| Static IR drop | 36 mV per rail | 1.18 mV (0.10%) at 660 and 670 feed points, 53.2 mW | 1.28 mV (0.11%) at 660 and 670 feed points, 53.2 mW | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss | met |
 | Gate-level simulation | bench passes on both netlists | passes | passes | met |
-| Size | about 30,000 cells (estimate) | 47,858 placed cells at `CORR_WIDTH` 10 (36,491 synthesized), against the plan's corrected 48,300 within 1,000 | 47,923 placed cells | above the estimate, as planned |
+| Size | about 30,000 cells (estimate) | 47,803 placed cells at `CORR_WIDTH` 10 (36,491 synthesized), against the plan's corrected 48,300 within 1,000 | 47,887 placed cells | above the estimate, as planned |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | same bench and RTL | met |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 29 of 30, 19 of 20 | same bench and RTL | met |
 
 The design is flat, so flat timing across a hierarchy does not apply. The specification's estimate of 30,000 cells was low, and the plan derives the size from the synthesized units and the cells that the flow adds (48,300 placed cells at `CORR_WIDTH` 10, the narrowest accepted width). The locked limits give 60,000 cells, which sign-off's size check uses. DRC ran the kit's main rules, without density and without the extra rules. The SRAMs' timing comes from the kit's Liberty views at each corner.
 
-The project's own scripts ran in the same `make signoff` on each revision's final database and netlist (`make own_checks_final`, `make own_checks_final_b`): the scan shift simulation passes through all eight chains, the four-state simulation finds no unknown control output after reset, the reset run passes from four random start states, the clock check passes insertion, skew and clock slew at every corner, and the floorplan check passes utilization, the size against the plan and every placement target, with B's outline and no cell above B's edge.
+The project's own scripts ran in the same make on each revision's final database and netlist (`make own_checks_final`, `make own_checks_final_b`): the scan shift simulation passes through all eight chains, the four-state simulation finds no unknown control output after reset, the reset run passes from four random start states, the clock check passes insertion, skew and clock slew at every corner, and the floorplan check passes utilization, the size against the plan and every placement target, with B's outline and no cell above B's edge.
 
 Open items and known weaknesses, none of them a miss of a target:
 
-- Two builds of A's unchanged scripts differ from the clock tree on by a few picoseconds, and one of them needed a third ECO round for a 7 ps hold miss. The ECO now runs that round when hold alone is short.
-- In B the quadratic targets of a few correlator gates that join logic on both sides of `u_asc0` fall over the macro, and legalization puts them up to 400 um apart. The ECO buffers those nets (B's setup went from -7.3 ns before it to +0.180 ns).
-- The in-make sign-off runs of release 1.0 stopped on the refused pair of flags, and the same runs by hand stand in for them (record "Release 1.0").
-- Release 1.1's ECO: its global route overflows in V1 (11,613 on A, 33,677 on B) and its setup on the placement estimate is -2.1 ns (A) and -9.4 ns (B); `eco_patch.py` chooses the patch on random patterns, so only sign-off's comparison with the RTL proves it.
+- Two builds of release 1.0's scripts differed from the clock tree on, by a few picoseconds. The cause was the clock tree's split order, now fixed; a clean build of 63fab9b then matched release 1.0's at every stage (record "Repeatability of revision A's build"). Release 1.0.1's own build was made once, not twice.
+- In B the quadratic targets of a few correlator gates that join logic on both sides of `u_asc0` fall over the macro, and legalization puts them up to 400 um apart. The ECO buffers those nets (B's setup went from -1.558 ns before it to +0.248 ns).
+- `make release` also runs the release 1.1 configurations, which are not built, so the release runs of release 1.0.1 ran by hand in the build's checkout (record "Release 1.0.1").
+- Release 1.1's ECO is not signed off on either revision. Setup on the placement estimate is -0.974 ns on A and -3.447 ns on B (two windows) before the timing ECO stage. `eco_patch.py` chooses the patch on random patterns, so only sign-off's comparison with the RTL proves it.
 - The timing ECO's round 2 still held one router thread for 9 minutes in one test (record "Detailed routes of the timing ECO").
+
+## Release history
+
+| Release | Built from | Revision A: setup, hold | Revision B: setup, hold | What changed |
+|---|---|---|---|---|
+| 1.0 | e4067f2 (A's stages to its routed database from 8e37d37) | +0.820 ns, +0.037 ns; clock slew 66.6 ps, skew 0.366 ns, 47,858 cells | +0.180 ns, +0.033 ns; clock slew 67.9 ps, skew 0.365 ns, 47,923 cells, 732 moved | first release (record "Release 1.0") |
+| 1.0.1 | clean clone of 0d2de9e | +0.824 ns, +0.027 ns; clock slew 69.0 ps, skew 0.363 ns, 47,803 cells | +0.248 ns, +0.032 ns; clock slew 74.1 ps, skew 0.366 ns, 47,887 cells, 739 moved | same design; clock splits in name order, timing ECO keeps diode wires and clears the clock roots' spacing rule while routing (record "Release 1.0.1") |
+| 1.1 | not signed off | | | normalization of the correlation sum as a functional ECO on 1.0.1 (record "Release 1.1 ECO") |
 
 ## RTL freeze
 
@@ -90,4 +98,4 @@ bash .ci/run                                   # the landing checks
 
 Every stage that make runs has a time limit, about four times its usual duration at 8 threads, after which it is stopped and the build fails with the stage's name (`flow/stage_limit.sh`): synthesis 20 minutes, floorplan, power grid 10 each, global placement, placement, scan 15 each, clock tree 30, global route 30, detailed route 180, timing ECO 240, final views and GDS 60, revision B's shrink 60, antenna repair 90, the functional ECO's netlist dump 15 and its edit 120. `THREADS` defaults to 8, the count of the release builds, because the placer and router repeat exactly only at a fixed thread count.
 
-`build/` is the only output folder. A stage runs again only when the content of its inputs changes. `make signoff` runs outside CI, and it fails while any check of either revision fails. In release 1.0 on 8 threads, revision A took about 110 minutes from a clean checkout to its GDS, and 50 minutes for its three ECO rounds and final stage after the ECO change. Revision B took about 75 minutes from A's final database to its GDS, each sign-off run about 30 minutes, and the own checks of each revision about 12. The ECO stage extracts the routed database as sign-off does (`flow/extract.tcl`), repairs it with the unchanged cells locked, routes the touched nets again and extracts again, for at most two rounds and a third while hold alone is short, and the views come from its database. Revision B's script cuts the outline, the rows, the grid and the north pins at the new edge, places the strip's cells by quadratic placement and Abacus row legalization (`flow/strip_place.tcl`), routes the touched nets and repairs antennas, and A's ECO and final stages then run on its database. `make views` writes, for each revision, the abstract, a Liberty model per mode and corner, the SDC of each mode, and the netlist, SPEF of each corner and GDS, with B's list of moved cells (see `doc/integration.rst` for what the models rest on). The flow's wire estimates use the capacitance fitted in `flow/wire_rc.tcl`. The GDS is streamed by KLayout from the final DEF with the kit's cell and SRAM layouts (`flow/stream.py`).
+`build/` is the only output folder. A stage runs again only when the content of its inputs changes. `make signoff` runs outside CI, and it fails while any check of either revision fails. In release 1.0.1 on 8 threads, revision A took 68 minutes from a clean checkout to its GDS, revision B 53 minutes from A's final database to its GDS, each sign-off run about 30 minutes (half of it DRC), and the own checks of each revision about 12. The ECO stage extracts the routed database as sign-off does (`flow/extract.tcl`), repairs it with the unchanged cells locked, routes the touched nets again and extracts again, for at most two rounds and a third while hold alone is short, and the views come from its database. Revision B's script cuts the outline, the rows, the grid and the north pins at the new edge, places the strip's cells by quadratic placement and Abacus row legalization (`flow/strip_place.tcl`), routes the touched nets and repairs antennas, and A's ECO and final stages then run on its database. `make views` writes, for each revision, the abstract, a Liberty model per mode and corner, the SDC of each mode, and the netlist, SPEF of each corner and GDS, with B's list of moved cells (see `doc/integration.rst` for what the models rest on). The flow's wire estimates use the capacitance fitted in `flow/wire_rc.tcl`. The GDS is streamed by KLayout from the final DEF with the kit's cell and SRAM layouts (`flow/stream.py`).
