@@ -86,7 +86,7 @@ Taps and anchors. The window lies about 720 um from the estimator, and the regis
 The west part of the central channel, where the estimator sits, is 90 to 99% full in 50 um bins, and the nearest free rows are in V1, which the floorplan keeps at 20% density for the correlator's links to ch1 and ch3. The window lies over V1 and the corner of ``u_corr1_0``, above the central channel. Most of the overflow below lies in gcells of no capacity over ``u_corr1_0`` and the corner of ``u_asc0``, where the router put routes that found no room in V1.
 
 ===  =================================================================  ==========  ===========  ==========
-#    Placement (all with taps; one window at 25% of its free area        Setup (ns)  Overflow,    Overflow,
+#    Placement (all with taps; one window at 25% of its free area       Setup (ns)  Overflow,    Overflow,
      unless noted)                                                                   flow's       ECO
                                                                                      reserves     reserves
 ===  =================================================================  ==========  ===========  ==========
@@ -108,16 +108,37 @@ The west part of the central channel, where the estimator sits, is 90 to 99% ful
 
 Attempts 10, 15 and 17 were routed globally with both sets of reserves: the ECO's reserves took their overflow from 13,156, 3,510 and 3,001 to 2,228, 142 and 82. The other global routes with the ECO's reserves ran in the stage itself. Attempt 18 left 50 of overflow, in a few gcells at the window's corner beside the left-hand macro and ``u_asc0`` (at most 3 in one gcell), after 30 rounds of the router. The stage now runs 50 rounds and goes on to the detailed route at an overflow of 100 or less; the detailed route's violations and sign-off's DRC then judge the route.
 
+The ECO stage on release 1.0.1
+------------------------------
+
+With the stage as committed in 93620a8, ``make eco1_a eco1_b THREADS=8`` ran in the checkout of release 1.0.1's build, on its final databases (runs ``eco1_a`` and ``eco1_b``).
+
+On A the patch placed as in attempt 18: 1,442 cells of the patch, 359 taps, 1,801 cells added with repair's buffers, 9 removed, no cell of release 1.0 moved or resized, and -0.974 ns of setup on the placement estimate. The global route overflowed by 43 after 50 rounds, and the detailed route of every signal net ended with 0 violations (27,401 after its first iteration; 39 minutes at 8 threads). The antenna stage then found 177 nets over the antenna rule and inserted 416 diodes; its detailed route went from 6,378 violations to 144 in nine iterations, mostly shorts on every layer, and ended after 64 iterations with 3. The second round found 5 nets over the rule, inserted 6 diodes, and its detailed route had gone from 593 violations to 11 when the stage reached its time limit of 90 minutes and make stopped it (``stage antennas stopped at its time limit of 90 minutes``). The first round's route alone took about 80 minutes, against the 22 minutes of release 1.0.1's first detailed route, which starts from a global route at the flow's reserves.
+
+On B one window above the central channel overflowed the global route by 6,447, almost all of it in gcells of no capacity over ``u_asc0``: 36 correlator nets that cross from the west column to V1 found no room in V1 beside the window, since B has no strip above ``u_asc0``. B's own full route without the patch, with either set of reserves, does not overflow. Further runs on B's release 1.0.1 database, at 4 and 6 threads:
+
+===  ==================================================================  ==========  ==========
+#    Placement on B (taps, anchors, density 0.35 unless noted)           Setup (ns)  Overflow
+===  ==================================================================  ==========  ==========
+B1   One window above the central channel, ECO reserves (``eco1_b``)     -2.817      6,447
+B2   One window below the central channel, ECO reserves                  -1.901      5,935
+B3   As B1, density 0.3, reserves 0.15, 0.1, 0 and 0                     -2.748      1,369
+B4   As B2, reserves 0.15, 0.1, 0 and 0                                  -1.901      1,066
+B5   Two windows, one on each side of the central channel, as B4         -3.447      0
+===  ==================================================================  ==========  ==========
+
+B5's settings are B's own in ``flow/eco1_b.tcl``. Its detailed route ran from B's release 1.0.1 database by the stage's scripts outside make, at 6 threads: 32,284 violations after the first iteration, 976 after the fifth, when it was stopped for this record. The make run of B with these settings has not been made.
+
 What is open
 ------------
 
-- Routing: the window that keeps the patch together lies over V1, the correlator's route to ch1 and ch3, and the patch's nets overflow it. A smaller patch (a shift in steps of four, for example, which the specification would have to state) or a window where the routing is free are the next steps.
-- Timing: -2.1 ns (A) and -9.4 ns (B) on the placement estimate before the timing ECO stage, which was not reached.
-- The sign-off configurations ``bistre_mcc_eco1`` and ``bistre_mcc_b_eco1`` have not run beyond the groups above, and ``make signoff`` with the ECO has not run.
+- Neither revision's ECO database reached the timing ECO stage, so ``bistre_mcc_eco1`` and ``bistre_mcc_b_eco1`` have not run, and ``make signoff`` with the ECO has not run. On A the antenna stage's detailed routes after 416 and then 6 diodes outlast its time limit; the next steps are to route the diodes' nets inside the stage's first detailed route (repair antennas on the global route before it, as the flow's guidance for the kit does) and to find what the 3 to 11 last violations sit on.
+- Timing: -0.974 ns (A) and -3.447 ns (B, two windows) on the placement estimate, before the timing ECO stage. The worst paths run from a register through its tap, across to the window and back to a multiplexer, and through new gates that drive 0.08 to 0.13 pF that the pre-route repair did not size up.
+- The full route of every signal net costs the layout more wire than release 1.0.1 (3.58 m against 2.82 m on A after the antenna repair) and put 416 diodes in; the detailed route after the diodes had not converged when stopped.
 - ``eco_patch.py`` chooses the patch by random patterns, and a wrong choice is found only by sign-off's comparison with the RTL. A formal check of each patched input inside the script would catch it before placement.
 
 Not checked
 -----------
 
-- These runs start from release 1.0's databases, not from the databases of the fixed flow (release 1.0.1), which were not built in this session.
+- Attempts 1 to 19 start from release 1.0's databases; ``eco1_a``, ``eco1_b`` and B2 to B5 from release 1.0.1's.
 - The random patterns choose the patch but do not prove it; sign-off's equivalence check does.

@@ -56,6 +56,7 @@ eco1_taps_a       93620a8  ECO 1 edit    -0.925     not kept   not run        13
 eco1_d04_a        93620a8  ECO 1 edit    -1.385     not kept   not run        3,001     not run     1,801 added, 9 removed
 eco1_d035_a       93620a8  ECO 1 edit    -0.729     not kept   not run        50        not run     1,801 added, 9 removed
 eco1_a            93620a8  ECO 1 edit    -0.974     not kept   not run        43        0 (router)  1,801 added, 9 removed
+eco1_a            93620a8  ECO 1 route   not timed  not timed  not timed      n/a       11 stopped  416 + 6 diodes, time limit
 eco1_b            93620a8  ECO 1 edit    -2.817     not kept   not run        6,447     not run     1,801 added, 9 removed
 ================  =======  ============  =========  =========  =============  ========  ==========  ==========================
 
