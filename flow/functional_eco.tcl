@@ -704,6 +704,29 @@ if {$overflow > 100} {
     error "the global route of the patch overflows by $overflow, see $reports/functional.groute.log"
 }
 puts "$prefix: global route overflow $overflow"
+
+# ANTENNAS
+# Diodes go in on the global route, ahead of the one detailed route. Repaired only after it, 177 nets broke
+# the rule, and their 416 diodes cost a second detailed route that started from 6,378 violations and took 64
+# iterations, beyond the antenna stage's time limit. Every other cell stays locked, so that only the diodes
+# are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set diodes_before [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]]
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_route -start_incremental
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+tee -append -file $reports/functional.groute.log "global_route -end_incremental -allow_congestion -verbose"
+set diodes_after [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]]
+puts "$prefix: [expr {$diodes_after - $diodes_before}] antenna diodes added on the global route"
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
