@@ -18,7 +18,7 @@ gds = "build/flow_eco1/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-reason = "a functional ECO on revision A's final database of release 1.0"
+reason = "a functional ECO on revision A's final database of release 1.0.1"
 
 # MODES
 [[mode]]
@@ -58,8 +58,8 @@ modes = ["func", "bist"]
 reason = "rst_n is asynchronous, and both of its edges pass through the reset synchronizer before any other register sees them"
 
 # GOALS
-# At most 2% of the 47,858 standard cells of revision A's release 1.0 may move, and a removed cell counts.
+# At most 2% of the 47,803 standard cells of revision A's release 1.0.1 may move, and a removed cell counts.
 [[goal]]
 figure = "cells_displaced"
 value = "cells_moved + cells_removed"
-max = 957
+max = 956
