@@ -71,7 +71,7 @@ Timing models
 
 - The Liberty models are written one corner per session from the block's own extraction of the routed wires, with the kit's pattern rules, which hold one process corner. Sign-off scales that extraction by 1.12 at the slow corner and 0.88 at the fast one, and the models and the SPEF do the same, since both come from the flow's extraction made as sign-off makes it.
 - The SRAM timing comes from the kit's Liberty views at each corner. Nothing rests on an abstract or a typical-only view.
-- The models count the SDC's ``sg13g2_buf_4`` driver on ``clk`` into every arc.
+- The models are written without the SDC's driving cells, so the top's own drivers time the block's pins. The views of release 1.0 and 1.0.1 were written with them and counted the ``sg13g2_buf_4`` driver on ``clk`` into every arc (clock to ``fp_data`` 53 ps longer at the slow corner on release 1.0.1's A). The SDC of each mode keeps its driving cells.
 - The LEF abstract is written by OpenROAD from the final database, with every used layer blocked over the block.
 
 Reset and modes
