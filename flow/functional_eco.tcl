@@ -725,6 +725,27 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 tee -append -file $reports/functional.groute.log "global_route -end_incremental -allow_congestion -verbose"
+
+# The clock nets' wires make repair_antennas take the routing for detailed, so it leaves the wires that it
+# drew from the global route on 41,066 signal nets, at gcell centres and off the tracks. Kept, they started
+# the detailed route at 5.78 million violations. They are removed, and the clock nets whose wires it also
+# removed are routed again with the rest.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+set unrouted_clocks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL"} {
+        incr unrouted_clocks
+    }
+}
+puts "$prefix: wires of $cleared signal nets removed after the antenna repair, $unrouted_clocks clock nets to route again"
 set diodes_after [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]]
 puts "$prefix: [expr {$diodes_after - $diodes_before}] antenna diodes added on the global route"
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
