@@ -40,7 +40,7 @@ LIMIT_final := 60
 LIMIT_shrink := 60
 LIMIT_antennas := 90
 LIMIT_patch := 15
-LIMIT_edit := 120
+LIMIT_edit := 240
 limit = flow/stage_limit.sh $(1) $(LIMIT_$(1))
 
 define check_modes

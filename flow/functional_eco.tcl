@@ -706,10 +706,12 @@ if {$overflow > 100} {
 puts "$prefix: global route overflow $overflow"
 
 # ANTENNAS
-# Diodes go in on the global route, ahead of the one detailed route. Repaired only after it, 177 nets broke
-# the rule, and their 416 diodes cost a second detailed route that started from 6,378 violations and took 64
-# iterations, beyond the antenna stage's time limit. Every other cell stays locked, so that only the diodes
-# are legalized.
+# Antennas are repaired on the global route, ahead of the one detailed route, by jumpers to a higher layer.
+# Repaired only after it, 177 nets broke the rule, and their 416 diodes cost a second detailed route that
+# took 64 iterations, beyond the antenna stage's time limit. With 488 diodes on the global route, the
+# detailed route stalled near 1,000 violations, all at the window's corner in V1. Jumpers add no cell, and
+# the antenna stage gives diodes to what they leave. Every other cell stays locked in case a diode is
+# placed.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -718,7 +720,7 @@ foreach inst [$block getInsts] {
     }
 }
 set diodes_before [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -jumper_only -allow_congestion
 global_route -start_incremental
 detailed_placement
 foreach inst $locked {

@@ -129,6 +129,18 @@ B5   Two windows, one on each side of the central channel, as B4         -3.447 
 
 B5's settings are B's own in ``flow/eco1_b.tcl``. Its detailed route ran from B's release 1.0.1 database by the stage's scripts outside make, at 6 threads: 32,284 violations after the first iteration, 976 after the fifth, when it was stopped for this record. The make run of B with these settings has not been made.
 
+Antennas on the global route
+----------------------------
+
+A's antenna stage had spent its time on one detailed route after 416 diodes, so the diodes now go in on the global route, ahead of the stage's one detailed route, as the flow's own global route stage places them. ``repair_antennas -iterations 5 -ratio_margin 30`` runs with every other cell locked, so that only the diodes are legalized (commit dd72e47).
+
+The first run of it (``eco1_ant_a`` and ``eco1_ant_b``, make in release 1.0.1's checkout) inserted 488 diodes on A for 172 nets and 258 on B for 113 nets, with no violation left on the global route, but the detailed route then reported::
+
+    [WARNING GRT-0121] repair_antennas should perform only one iteration when the routing source is detailed routing.
+    [INFO DRT-0199]   Number of violations = 5782047.
+
+A census of wires on A's placed database, run on its own, gave the cause. Before the repair only the 1,635 clock nets had wires. After it 41,066 signal nets had wires and 1,560 clock nets. The kept clock wires made ``repair_antennas`` take the routing for detailed, so it left in place the wires that it draws from the global route for its check, which lie at gcell centres and off the tracks (69,004 off-grid markers and 2.4 million shorts on Metal1 in the first iteration). Both runs were stopped after three iterations at 5.77 and 5.94 million. The stage now removes every signal wire after the repair, and the 73 to 77 clock nets whose wires the repair also removed are routed again with the rest (commit 15ae85e).
+
 What is open
 ------------
 
