@@ -705,51 +705,6 @@ if {$overflow > 100} {
 }
 puts "$prefix: global route overflow $overflow"
 
-# ANTENNAS
-# Antennas are repaired on the global route, ahead of the one detailed route, by jumpers to a higher layer.
-# Repaired only after it, 177 nets broke the rule, and their 416 diodes cost a second detailed route that
-# took 64 iterations, beyond the antenna stage's time limit. With 488 diodes on the global route, the
-# detailed route stalled near 1,000 violations, all at the window's corner in V1. Jumpers add no cell, and
-# the antenna stage gives diodes to what they leave. Every other cell stays locked in case a diode is
-# placed.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set diodes_before [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -jumper_only -allow_congestion
-global_route -start_incremental
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-tee -append -file $reports/functional.groute.log "global_route -end_incremental -allow_congestion -verbose"
-
-# The clock nets' wires make repair_antennas take the routing for detailed, so it leaves the wires that it
-# drew from the global route on 41,066 signal nets, at gcell centres and off the tracks. Kept, they started
-# the detailed route at 5.78 million violations. They are removed, and the clock nets whose wires it also
-# removed are routed again with the rest.
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-    }
-}
-set unrouted_clocks 0
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL"} {
-        incr unrouted_clocks
-    }
-}
-puts "$prefix: wires of $cleared signal nets removed after the antenna repair, $unrouted_clocks clock nets to route again"
-set diodes_after [llength [get_cells -quiet -filter "ref_name == sg13g2_antennanp" *]]
-puts "$prefix: [expr {$diodes_after - $diodes_before}] antenna diodes added on the global route"
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
