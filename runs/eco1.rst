@@ -153,7 +153,15 @@ B          35,026, 14,686, 13,089, 3,269, 2,002, 1,331, 1,057, 893,     1,264 of
            723                                                          the estimator and both windows
 =========  ===========================================================  ======================================================
 
-A's last iterations took 8 to 10 minutes each on about one thread, with shorts and spacing on Metal2 to Metal5, and both runs were stopped at 112 minutes, before the stage's limit of 120 minutes ended them. The same placement without diodes had routed to 0 violations in 39 minutes, so the diodes at the window's corner are taken as the cause. Most of the nets over the rule are not the patch's: of the 177 nets that A's earlier antenna stage found, 19 are the patch's (11 of its gates and 8 of its taps), 117 are nets of release 1.0's repair buffers and 41 other nets of release 1.0, because the full re-route changes their layers. The stage now repairs on the global route with jumpers only, which add no cell, and the antenna stage gives diodes to what remains. The edit stage's limit was raised from 120 to 240 minutes.
+A's last iterations took 8 to 10 minutes each on about one thread, with shorts and spacing on Metal2 to Metal5, and both runs were stopped at 112 minutes, before the stage's limit of 120 minutes ended them. The same placement without diodes had routed to 0 violations in 39 minutes, so the diodes at the window's corner are taken as the cause. Most of the nets over the rule are not the patch's: of the 177 nets that A's earlier antenna stage found, 19 are the patch's (11 of its gates and 8 of its taps), 117 are nets of release 1.0's repair buffers and 41 other nets of release 1.0, because the full re-route changes their layers. Jumpers add no cell, so the next runs repaired on the global route with ``-jumper_only`` (commit 2584ebf); the repair found 172 nets on A and 113 on B over the rule in each of its five iterations and inserted no jumper at all. The antenna repair on the global route was then taken out again, so the stage routes as in 93620a8 and the antenna stage gives diodes after the detailed route. The edit stage's limit was raised from 120 to 240 minutes.
+
+Where the route is hard. The diodes only made a crowded spot worse. The global route's 43 of overflow on A lie in gcells at x 691 to 720 um, y 986 to 1,037 um, on the east edge of ``u_corr1_0``, several with a capacity of 0 and a usage of 1, and one beside them with 27 routes for 26 tracks, almost all of the patch. The three violations that A's earlier antenna stage could not remove in its last 50 iterations were Metal5 shorts over ``u_corr1_0``, two of them with a ``VSS`` strap (at x 441 to 444 um, y 1,001 um) and one between two nets (x 560 um, y 1,010 um)::
+
+    violation type: Short
+        srcs: net:VSS net:net13174
+        bbox = (443.8600, 1001.2000) - (444.0600, 1002.2000) on Layer Metal5
+
+A's window of 360 um at (510, 888) um has its free rows only in V1, the 88 um column between ``u_corr1_0`` and ``u_corr1_1`` on the west and ``u_asc0`` on the east, so every wire between the estimator and the patch enters that column from below or crosses ``u_corr1_0`` on Metal5, the only signal layer over the macro, between its straps.
 
 What is open
 ------------
