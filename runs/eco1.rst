@@ -163,6 +163,11 @@ Where the route is hard. The diodes only made a crowded spot worse. The global r
 
 A's window of 360 um at (510, 888) um has its free rows only in V1, the 88 um column between ``u_corr1_0`` and ``u_corr1_1`` on the west and ``u_asc0`` on the east, so every wire between the estimator and the patch enters that column from below or crosses ``u_corr1_0`` on Metal5, the only signal layer over the macro, between its straps.
 
+Two further runs on A's release 1.0.1 database followed from that:
+
+- Attempt 20, two windows as in B (``ECO_WINDOWS=2``, rows 550 to 960 um skipped, the stage's scripts outside make at 8 threads). On A both windows fell above the central channel, a 320 um window at (90, 1,228) um and a 360 um window at (410, 968) um, and setup on the placement estimate was -6.833 ns, so it was stopped before its global route.
+- A global route alone of A's placed database (``eco1_gr_clock``), with the clock nets' wires removed as well: 0 of overflow after 50 rounds, against 43 with them kept, and 1,557,592 gcell tracks of capacity against 1,526,853. The clock branches run up V1 beside the window, and their kept wires blocked whole gcells there, as the kept signal wires had before. The stage now routes the clock nets again too (commit d07ff83).
+
 What is open
 ------------
 
