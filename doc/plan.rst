@@ -379,7 +379,7 @@ Patch and netlist
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-The west part of the central channel, where the phase estimator sits, is 90 to 99% full in 50 um bins, so the new cells cannot go next to the registers that they serve. Each old net that gains loads in the patch keeps its old loads, and a new buffer beside its driver (a tap) takes the new ones, so that no register of release 1.0 drives the patch's long wires. The multiplexers go to the register pins that they drive, and taps and multiplexers are legalized there. The rest are placed by the global placer, at a target density of 0.35, inside the nearest window of rows whose free area takes them at 25% (found in 20 um bins; in revision A a 360 um window over V1 and the corner of ``u_corr1_0`` above the central channel, about 720 um from the estimator's registers, where the flow had capped V1's density at 20% to keep it for routing), with every old cell fixed. Repair then runs on the placement estimate; a cell of release 1.0 that it sizes gets its old size back, and new buffers and resized new cells are legalized with every other cell locked. Every signal net is then routed again, globally with smaller layer reserves than the flow's and in full by the detailed router, while the clock nets keep their wires: routing only the touched nets around the kept wires overflowed, since the global router reads kept wires as blockages of whole gcells (run record "Release 1.1 ECO"). Antennas are repaired as in revision B, after the detailed route, and the timing ECO and final stages of release 1.0 run unchanged on the result. No macro, pin or clock cell moves.
+The west part of the central channel, where the phase estimator sits, is 90 to 99% full in 50 um bins, so the new cells cannot go next to the registers that they serve. Each old net that gains loads in the patch keeps its old loads, and a new buffer beside its driver (a tap) takes the new ones, so that no register of release 1.0 drives the patch's long wires. The multiplexers go to the register pins that they drive, and taps and multiplexers are legalized there. The rest are placed by the global placer, at a target density of 0.35, inside the nearest window of rows whose free area takes them at 25% (found in 20 um bins; in revision A a 360 um window over V1 and the corner of ``u_corr1_0`` above the central channel, about 720 um from the estimator's registers, where the flow had capped V1's density at 20% to keep it for routing), with every old cell fixed. Repair then runs on the placement estimate; a cell of release 1.0 that it sizes gets its old size back, and new buffers and resized new cells are legalized with every other cell locked. Every signal and clock net is then routed again, globally with smaller layer reserves than the flow's and in full by the detailed router: routing only the touched nets around the kept wires overflowed, since the global router reads kept wires as blockages of whole gcells, and the kept clock wires alone did so in V1 beside the window (run record "Release 1.1 ECO"). The clock tree's cells and connections stay as they are. Antennas are repaired as in revision B, after the detailed route, and the timing ECO and final stages of release 1.0 run unchanged on the result. No macro, pin or clock cell moves.
 
 Sign-off
 ~~~~~~~~
