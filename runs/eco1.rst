@@ -168,16 +168,31 @@ Two further runs on A's release 1.0.1 database followed from that:
 - Attempt 20, two windows as in B (``ECO_WINDOWS=2``, rows 550 to 960 um skipped, the stage's scripts outside make at 8 threads). On A both windows fell above the central channel, a 320 um window at (90, 1,228) um and a 360 um window at (410, 968) um, and setup on the placement estimate was -6.833 ns, so it was stopped before its global route.
 - A global route alone of A's placed database (``eco1_gr_clock``), with the clock nets' wires removed as well: 0 of overflow after 50 rounds, against 43 with them kept, and 1,557,592 gcell tracks of capacity against 1,526,853. The clock branches run up V1 beside the window, and their kept wires blocked whole gcells there, as the kept signal wires had before. The stage now routes the clock nets again too (commit d07ff83).
 
+With the clock nets routed again, ``make eco1_a`` at 8 threads (``eco1_clock_a``, in release 1.0.1's checkout) placed the patch as before (-0.974 ns on the placement estimate), and its global route overflowed by 3. The detailed route of every net ended at 0 violations after 13 iterations in 42 minutes::
+
+    28,989  14,078  13,302  1,371  446  207  137  74  55  35  15  15  0
+
+It left 3,636,672 um of wire and 366,879 vias. The antenna stage then found 155 nets over the rule and inserted 351 diodes. Its detailed route went 6,626, 729, 602, 32, 17, 17 and 0, and a second round of diodes 391, 30, 18 and 0, so the stage finished in 18 minutes where the earlier one had stopped at its limit.
+
+The extraction at the start of the timing ECO stage then read what the placement estimate had not shown::
+
+    before   setup slow -17.233  tns slow  -870.159  setup fast   1.530  hold slow  -2.716  hold fast  -1.944  slew 469  capacitance 86
+
+The worst path runs through two gates of the patch that drive 0.758 pF and 0.790 pF, at 7.3 and 11.7 ns of slew. Their nets were routed far around the crowded column: ``eco1_cell_177_net`` joins three cells within 97 by 125 um (at (748.8, 926.1), (752.6, 1,050.8) and (845.8, 1,050.8) um) with 3,185 um of wire, 782 um of it on Metal1, and ``eco1_cell_280_net`` has 3,554 um. The edit stage's database already holds those wires, so the detours come from the stage's own route, in which 50 rounds of the global router took the overflow to 3 by sending nets around V1. The timing ECO's first round then made 857 cells new or resized and moved 3,063, far beyond the ECO's goal of 956 moved or removed cells.
+
 What is open
 ------------
 
-- Neither revision's ECO database reached the timing ECO stage, so ``bistre_mcc_eco1`` and ``bistre_mcc_b_eco1`` have not run, and ``make signoff`` with the ECO has not run. On A the antenna stage's detailed routes after 416 and then 6 diodes outlast its time limit; the next steps are to route the diodes' nets inside the stage's first detailed route (repair antennas on the global route before it, as the flow's guidance for the kit does) and to find what the 3 to 11 last violations sit on.
-- Timing: -0.974 ns (A) and -3.447 ns (B, two windows) on the placement estimate, before the timing ECO stage. The worst paths run from a register through its tap, across to the window and back to a multiplexer, and through new gates that drive 0.08 to 0.13 pF that the pre-route repair did not size up.
-- The full route of every signal net costs the layout more wire than release 1.0.1 (3.58 m against 2.82 m on A after the antenna repair) and put 416 diodes in; the detailed route after the diodes had not converged when stopped.
+- Neither revision's ECO database has passed the timing ECO stage, so ``bistre_mcc_eco1`` and ``bistre_mcc_b_eco1`` have not run, and ``make signoff`` with the ECO has not run.
+- A now routes and passes its antenna stage, but the route detours patch nets by up to 16 times their span, and setup on the extraction is -17.233 ns where the placement estimate read -0.974 ns. The patch needs room nearer the estimator or fewer wires through V1; a global route that leaves some overflow to the detailed router, in place of 50 rounds, is the next thing to measure, judged by the longest routed net against its span before any detailed route.
+- The timing ECO's repair of those nets moved 3,063 cells in its first round, and the ECO's goal allows 956 moved or removed cells.
+- B's make run with the clock nets routed again was stopped in its detailed route (34,397, 17,955, 16,715, 3,733, 2,282 violations after five iterations).
+- The full route of every net costs wire: 3.64 m on A after the edit stage against 2.82 m in release 1.0.1.
 - ``eco_patch.py`` chooses the patch by random patterns, and a wrong choice is found only by sign-off's comparison with the RTL. A formal check of each patched input inside the script would catch it before placement.
 
 Not checked
 -----------
 
-- Attempts 1 to 19 start from release 1.0's databases; ``eco1_a``, ``eco1_b`` and B2 to B5 from release 1.0.1's.
+- Attempts 1 to 19 start from release 1.0's databases; ``eco1_a``, ``eco1_b``, B2 to B5, attempt 20 and the ``eco1_ant`` and ``eco1_clock`` runs from release 1.0.1's.
+- The moved-cell count of the timing ECO's round is the stage's own, against the routed ECO database; sign-off's count against release 1.0.1 has not run.
 - The random patterns choose the patch but do not prove it; sign-off's equivalence check does.

@@ -8,7 +8,7 @@ Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound 
 
 **Release 1.0.1, figures from a clean build of commit 0d2de9e: revisions A and B are signed off, with SIGNOFF PASS in the recorded and the release run of each, and every own script passes on both.** Release 1.0.1 is release 1.0's design (same RTL, constraints and sign-off configurations) built with two flow fixes that change its databases: the clock tree splits its fanout in name order, since a sort of object handles made two builds of one commit differ (record "Repeatability of revision A's build"), and the timing ECO keeps the diode nets' wires and takes the clock roots' spacing rule off while it routes, which cut its detailed routes' violations from thousands to the touched nets (record "Detailed routes of the timing ECO"). A clean clone ran `make -j2 signoff_a signoff_b SIGNOFF_ARGS=--record THREADS=8`, and `signoff run --release` then ran on both configurations in the same checkout (runs `release_1_0_1_a` and `release_1_0_1_b`, record "Release 1.0.1"). Revision A is the full outline. Revision B is the same netlist on an outline 56.7 um shorter, made by a script on A's final database (`flow/revision_b.tcl`), with its own configuration `signoff/bistre_mcc_b.toml` under the same limits. Release 1.0's figures are kept in the release history below. `signoff/pending` is empty.
 
-**Release 1.1 is not signed off.** It normalizes the correlation sum ahead of the phase estimator's CORDIC (interface note, "Phase estimate"), as a functional ECO on each revision's release 1.0.1 database: the patch in `eco/`, `flow/eco_patch.py` and `flow/functional_eco.tcl`, with the configurations `signoff/bistre_mcc_eco1.toml` and `signoff/bistre_mcc_b_eco1.toml`. Its patched RTL passes the bench (the new weak-echo case included) and its patched netlist passes sign-off's comparison with the RTL and its gate-level runs. Its layout does not yet finish on release 1.0.1's databases. On revision A the patch (1,801 new cells, 9 removed, no cell of release 1.0 moved) routed with 0 detailed-route violations after every signal net was routed again, but the antenna stage then inserted 416 and 6 diodes and its detailed routes outlasted the stage's 90-minute limit with 11 violations left. On revision B one window overflowed the global route by 6,447, and B's own settings now give the patch two windows, one on each side of the central channel (overflow 0), whose make run has not been made (record "Release 1.1 ECO").
+**Release 1.1 is not signed off.** It normalizes the correlation sum ahead of the phase estimator's CORDIC (interface note, "Phase estimate"), as a functional ECO on each revision's release 1.0.1 database: the patch in `eco/`, `flow/eco_patch.py` and `flow/functional_eco.tcl`, with the configurations `signoff/bistre_mcc_eco1.toml` and `signoff/bistre_mcc_b_eco1.toml`. Its patched RTL passes the bench (the new weak-echo case included) and its patched netlist passes sign-off's comparison with the RTL and its gate-level runs. On revision A the patch (1,801 new cells, 9 removed, no cell of release 1.0 moved) now routes to 0 violations and passes its antenna stage, once the clock nets are routed again with the rest (their kept wires blocked whole gcells beside the window). But the global route sends some of the patch's nets millimetres around the crowded column V1, so setup on the extraction is -17.233 ns, and the timing ECO's repair of those nets moved 3,063 cells in its first round against the ECO's goal of 956. Revision B's run with the same change was stopped in its detailed route (record "Release 1.1 ECO").
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ Open items and known weaknesses, none of them a miss of a target:
 - Two builds of release 1.0's scripts differed from the clock tree on, by a few picoseconds. The cause was the clock tree's split order, now fixed; a clean build of 63fab9b then matched release 1.0's at every stage (record "Repeatability of revision A's build"). Release 1.0.1's own build was made once, not twice.
 - In B the quadratic targets of a few correlator gates that join logic on both sides of `u_asc0` fall over the macro, and legalization puts them up to 400 um apart. The ECO buffers those nets (B's setup went from -1.558 ns before it to +0.248 ns).
 - `make release` also runs the release 1.1 configurations, which are not built, so the release runs of release 1.0.1 ran by hand in the build's checkout (record "Release 1.0.1").
-- Release 1.1's ECO is not signed off on either revision: A's antenna stage stopped at its time limit, B's two-window run has not been made by make, and neither reached the timing ECO stage. Setup on the placement estimate is -0.974 ns on A and -3.447 ns on B (two windows). `eco_patch.py` chooses the patch on random patterns, so only sign-off's comparison with the RTL proves it.
+- Release 1.1's ECO is not signed off on either revision and has not passed the timing ECO stage. On A its route detours patch nets (3,185 um of wire for three cells within 97 by 125 um), which the placement estimate (-0.974 ns) does not show. `eco_patch.py` chooses the patch on random patterns, so only sign-off's comparison with the RTL proves it.
 - The timing ECO's round 2 still held one router thread for 9 minutes in one test (record "Detailed routes of the timing ECO").
 
 ## Release history
