@@ -179,6 +179,9 @@ The extraction at the start of the timing ECO stage then read what the placement
     before   setup slow -17.233  tns slow  -870.159  setup fast   1.530  hold slow  -2.716  hold fast  -1.944  slew 469  capacitance 86
 
 The worst path runs through two gates of the patch that drive 0.758 pF and 0.790 pF, at 7.3 and 11.7 ns of slew. Their nets were routed far around the crowded column: ``eco1_cell_177_net`` joins three cells within 97 by 125 um (at (748.8, 926.1), (752.6, 1,050.8) and (845.8, 1,050.8) um) with 3,185 um of wire, 782 um of it on Metal1, and ``eco1_cell_280_net`` has 3,554 um. The edit stage's database already holds those wires, so the detours come from the stage's own route, in which 50 rounds of the global router took the overflow to 3 by sending nets around V1. The timing ECO's first round then made 857 cells new or resized and moved 3,063, far beyond the ECO's goal of 956 moved or removed cells.
+Its detailed route had reached 97,855 violations at 80% of its first iteration after 20 minutes when the run was stopped.
+
+Two global routes alone of the same placed database, at 1 thread, compared the router's rounds (``eco1_gr_it10`` and ``eco1_gr_it50``). After 10 rounds the overflow was 1,344 for a demand of 448,688 gcell tracks; after 50 rounds 0 for 496,777. The 40 further rounds removed the overflow by adding 48,089 tracks of demand, about 11%, which is the detour. The lengths of the named nets in each route were not reached before the runs were stopped.
 
 What is open
 ------------
@@ -186,7 +189,7 @@ What is open
 - Neither revision's ECO database has passed the timing ECO stage, so ``bistre_mcc_eco1`` and ``bistre_mcc_b_eco1`` have not run, and ``make signoff`` with the ECO has not run.
 - A now routes and passes its antenna stage, but the route detours patch nets by up to 16 times their span, and setup on the extraction is -17.233 ns where the placement estimate read -0.974 ns. The patch needs room nearer the estimator or fewer wires through V1; a global route that leaves some overflow to the detailed router, in place of 50 rounds, is the next thing to measure, judged by the longest routed net against its span before any detailed route.
 - The timing ECO's repair of those nets moved 3,063 cells in its first round, and the ECO's goal allows 956 moved or removed cells.
-- B's make run with the clock nets routed again was stopped in its detailed route (34,397, 17,955, 16,715, 3,733, 2,282 violations after five iterations).
+- B's make run with the clock nets routed again (``eco1_clock_b``, global-route overflow 0) was stopped in its detailed route (34,397, 17,955, 16,715, 3,733, 2,282 violations after five iterations).
 - The full route of every net costs wire: 3.64 m on A after the edit stage against 2.82 m in release 1.0.1.
 - ``eco_patch.py`` chooses the patch by random patterns, and a wrong choice is found only by sign-off's comparison with the RTL. A formal check of each patched input inside the script would catch it before placement.
 
