@@ -143,15 +143,12 @@ A census of wires on A's placed database, run on its own, gave the cause. Before
 
 With that fix (``eco1_ant2_a`` and ``eco1_ant2_b``, 8 and 6 threads side by side) the detailed route started normally but did not converge:
 
-=========  ===========================================================  ======================================================
-Revision   Violations after each iteration                              Where the violations of the fifth iteration lay
-=========  ===========================================================  ======================================================
-A          33,217, 14,610, 13,403, 3,040, 1,393 (5th), 1,242, 1,083,   1,352 of 1,393 at x 700 to 800 um, y 900 to 1,200 um:
-           1,019, 964                                                   V1 at the window's corner, beside ``u_corr1_0`` and
-                                                                        ``u_asc0``
-B          35,026, 14,686, 13,089, 3,269, 2,002, 1,331, 1,057, 893,     1,264 of 1,331 at x 300 to 500 um, y 500 to 1,000 um:
-           723                                                          the estimator and both windows
-=========  ===========================================================  ======================================================
+========  ==============================================================  ================================================================================
+Revision  Violations after each iteration                                 Where the fifth iteration's violations lay
+========  ==============================================================  ================================================================================
+A         33,217, 14,610, 13,403, 3,040, 1,393, 1,242, 1,083, 1,019, 964  1,352 of 1,393 at x 700 to 800 um, y 900 to 1,200 um (V1 at the window's corner)
+B         35,026, 14,686, 13,089, 3,269, 2,002, 1,331, 1,057, 893, 723    1,264 of 1,331 at x 300 to 500 um, y 500 to 1,000 um (estimator and windows)
+========  ==============================================================  ================================================================================
 
 A's last iterations took 8 to 10 minutes each on about one thread, with shorts and spacing on Metal2 to Metal5, and both runs were stopped at 112 minutes, before the stage's limit of 120 minutes ended them. The same placement without diodes had routed to 0 violations in 39 minutes, so the diodes at the window's corner are taken as the cause. Most of the nets over the rule are not the patch's: of the 177 nets that A's earlier antenna stage found, 19 are the patch's (11 of its gates and 8 of its taps), 117 are nets of release 1.0's repair buffers and 41 other nets of release 1.0, because the full re-route changes their layers. Jumpers add no cell, so the next runs repaired on the global route with ``-jumper_only`` (commit 2584ebf); the repair found 172 nets on A and 113 on B over the rule in each of its five iterations and inserted no jumper at all. The antenna repair on the global route was then taken out again, so the stage routes as in 93620a8 and the antenna stage gives diodes after the detailed route. The edit stage's limit was raised from 120 to 240 minutes.
 
