@@ -60,8 +60,8 @@ eco1_a            93620a8  ECO 1 route   not timed  not timed  not timed      n/
 eco1_b            93620a8  ECO 1 edit    -2.817     not kept   not run        6,447     not run     1,801 added, 9 removed
 eco1_ant_a        dd72e47  ECO 1 edit    -0.974     not kept   not run        43        5,769,781   488 diodes on global route
 eco1_ant_b        dd72e47  ECO 1 edit    -3.447     not kept   not run        0         5,942,630   258 diodes on global route
-eco1_ant2_a       15ae85e  ECO 1 edit    -0.974     not kept   not run        43        964 stop   488 diodes on global route
-eco1_ant2_b       15ae85e  ECO 1 edit    -3.447     not kept   not run        0         723 stop   258 diodes on global route
+eco1_ant2_a       15ae85e  ECO 1 edit    -0.974     not kept   not run        43        964 stop    488 diodes on global route
+eco1_ant2_b       15ae85e  ECO 1 edit    -3.447     not kept   not run        0         723 stop    258 diodes on global route
 eco1_a20          f5340ab  ECO 1 edit    -6.833     not kept   not run        not run   not run     two windows, both north
 eco1_gr_clock     f5340ab  ECO 1 groute  not timed  not timed  not timed      0         not run     clock wires routed again
 eco1_clock_a      d07ff83  ECO 1 edit    -0.974     not kept   not run        3         0 (router)  1,801 added, 9 removed
