@@ -66,7 +66,7 @@ eco1_a20          f5340ab  ECO 1 edit    -6.833     not kept   not run        no
 eco1_gr_clock     f5340ab  ECO 1 groute  not timed  not timed  not timed      0         not run     clock wires routed again
 eco1_clock_a      d07ff83  ECO 1 edit    -0.974     not kept   not run        3         0 (router)  1,801 added, 9 removed
 eco1_clock_a      d07ff83  ECO 1 route   not timed  not timed  not timed      n/a       0 (router)  351 diodes, 2 rounds, 18 min
-eco1_clock_a      d07ff83  ECO 1 eco     -17.233    -870.16    -1.944 (fast)  n/a       97,855     3,063 moved in round 1
+eco1_clock_a      d07ff83  ECO 1 eco     -17.233    -870.16    -1.944 (fast)  n/a       97,855      3,063 moved in round 1
 eco1_clock_b      d07ff83  ECO 1 edit    not kept   not kept   not run        0         2,282 stop  1,801 added, 9 removed
 eco1_gr_it10      a8718f8  ECO 1 groute  not timed  not timed  not timed      1,344     not run     10 rounds, demand 448,688
 eco1_gr_it50      a8718f8  ECO 1 groute  not timed  not timed  not timed      0         not run     50 rounds, demand 496,777
