@@ -338,7 +338,7 @@ proc build_table {} {
     }
 }
 
-proc find_window {need} {
+proc find_window {need side} {
     global columns rows table core_x core_y bin_size centre_x centre_y window_fill window_top skip_low skip_high
     for {set size 2} {$size <= 40} {incr size} {
         set best {}
@@ -346,6 +346,8 @@ proc find_window {need} {
             for {set j 0} {$j + $size <= $rows} {incr j} {
                 if {$core_y + ($j + $size) * $bin_size > $window_top} continue
                 if {$core_y + ($j + $size) * $bin_size > $skip_low && $core_y + $j * $bin_size < $skip_high} continue
+                if {$side eq "above" && $core_y + $j * $bin_size < $skip_high} continue
+                if {$side eq "below" && $core_y + ($j + $size) * $bin_size > $skip_low} continue
                 set room [expr {$table([expr {$i + $size}],[expr {$j + $size}]) - $table($i,[expr {$j + $size}])
                     - $table([expr {$i + $size}],$j) + $table($i,$j)}]
                 if {$window_fill * $room < $need} continue
@@ -390,12 +392,90 @@ set centre_y [expr {$sum_y / max(1, [dict size $clustered])}]
 # windows: the second fell on the estimator's own crowded rows, and setup on the placement estimate was
 # -5.516 ns, so one window stays the default.
 set window_count [expr {[info exists ::env(ECO_WINDOWS)] ? $::env(ECO_WINDOWS) : 1}]
+# ECO_WINDOW_SIDES names for each window the side of the skipped rows that it must lie on (above or below).
+set window_sides [expr {[info exists ::env(ECO_WINDOW_SIDES)] ? $::env(ECO_WINDOW_SIDES) : {}}]
+
+# WINDOW GROUPS
+# ECO_WINDOW_GROUPS gives each window a prefix of old cell names. A clustered cell joins the group of the old
+# cells that it connects to, directly or through other new cells, so that the patch of one engine stays in one
+# window. Shared among windows by distance instead, a patch split across two windows put its shifter's own nets
+# between them (setup -23.871 ns on the global route's estimate).
+set window_group [dict create]
+set group_patterns [expr {[info exists ::env(ECO_WINDOW_GROUPS)] ? $::env(ECO_WINDOW_GROUPS) : {}}]
+if {[llength $group_patterns]} {
+    if {[llength $group_patterns] != $window_count} {
+        error "ECO_WINDOW_GROUPS names [llength $group_patterns] groups for $window_count windows"
+    }
+    foreach inst [$block getInsts] {
+        set plain [string map {\\ {}} [$inst getName]]
+        set index 0
+        foreach pattern $group_patterns {
+            if {[string first $pattern $plain] == 0} {
+                dict set window_group [$inst getName] $index
+            }
+            incr index
+        }
+    }
+    for {set pass 0} {$pass < 100} {incr pass} {
+        set changed 0
+        foreach inst $new_cells {
+            if {[dict exists $window_group [$inst getName]]} continue
+            set votes [lrepeat $window_count 0]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 30} continue
+                foreach other [$net getITerms] {
+                    set other_name [[$other getInst] getName]
+                    if {[dict exists $window_group $other_name]} {
+                        set index [dict get $window_group $other_name]
+                        lset votes $index [expr {[lindex $votes $index] + 1}]
+                    }
+                }
+            }
+            set best [lindex [lsort -integer -decreasing -indices $votes] 0]
+            if {[lindex $votes $best] > 0} {
+                dict set window_group [$inst getName] $best
+                set changed 1
+            }
+        }
+        if {!$changed} break
+    }
+}
+proc group_of {name} {
+    global window_group clustered
+    if {[dict exists $window_group $name] && [dict exists $clustered $name]} {
+        return [dict get $window_group $name]
+    }
+    return -1
+}
+
 set windows {}
 build_table
 for {set w 0} {$w < $window_count} {incr w} {
-    set window [find_window [expr {$new_area / $window_count}]]
+    set need [expr {$new_area / $window_count}]
+    if {[llength $group_patterns]} {
+        set need 0.0
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        dict for {name point} $clustered {
+            if {[group_of $name] != $w} continue
+            set master [[$block findInst $name] getMaster]
+            set need [expr {$need + double([$master getWidth]) * [$master getHeight]}]
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+            incr count
+        }
+        if {$count == 0} {
+            error "no clustered cell joins the group of window $w ([lindex $group_patterns $w])"
+        }
+        set centre_x [expr {$sum_x / $count}]
+        set centre_y [expr {$sum_y / $count}]
+        puts [format "$prefix: window group %d (%s) takes %d cells" $w [lindex $group_patterns $w] $count]
+    }
+    set window [find_window $need [lindex $window_sides $w]]
     if {$window eq {}} {
-        error "no window of rows near the patch takes [format %.0f [expr {$new_area / $window_count / $dbu / $dbu}]] um2 of new cells"
+        error "no window of rows near the patch takes [format %.0f [expr {$need / $dbu / $dbu}]] um2 of new cells"
     }
     lassign $window size window_i window_j
     lappend windows [list [expr {$core_x + $window_i * $bin_size}] [expr {$core_y + $window_j * $bin_size}] \
@@ -421,7 +501,11 @@ foreach window $windows {
 # short after repair, against 3.3 ns placed this way.
 foreach inst $new_cells {
     set name [$inst getName]
-    if {[dict exists $clustered $name]} {
+    if {[dict exists $clustered $name] && [group_of $name] >= 0} {
+        lassign [lindex $windows [group_of $name]] wx wy span
+        set x [expr {$wx + $span / 2}]
+        set y [expr {$wy + $span / 2}]
+    } elseif {[dict exists $clustered $name]} {
         lassign [dict get $targets $name] tx ty
         set best {}
         foreach window $windows {
@@ -503,16 +587,34 @@ if {$region_mode eq "bins"} {
         }
         [$block findInst $name] setLocation [expr {round([lindex $best 1])}] [expr {round([lindex $best 2])}]
     }
-} else {
+} elseif {[llength $group_patterns] == 0} {
     foreach window $windows {
         lassign $window x y span
         odb::dbBox_create $region $x $y [expr {$x + $span}] [expr {$y + $span}]
     }
 }
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region ${prefix}_window]
+# With window groups each window is a region of its own, and the cells of no group stay in the first.
+set regions {}
+set groups {}
+if {[llength $group_patterns]} {
+    odb::dbRegion_destroy $region
+    set w 0
+    foreach window $windows {
+        lassign $window x y span
+        set region [odb::dbRegion_create $block ${prefix}_window_$w]
+        odb::dbBox_create $region $x $y [expr {$x + $span}] [expr {$y + $span}]
+        $region setRegionType INCLUSIVE
+        lappend regions $region
+        lappend groups [odb::dbGroup_create $region ${prefix}_window_$w]
+        incr w
+    }
+} else {
+    $region setRegionType INCLUSIVE
+    lappend regions $region
+    lappend groups [odb::dbGroup_create $region ${prefix}_window]
+}
 dict for {name point} $clustered {
-    $group addInst [$block findInst $name]
+    [lindex $groups [expr {max(0, [group_of $name])}]] addInst [$block findInst $name]
 }
 
 set locked {}
@@ -540,10 +642,12 @@ foreach inst $anchored_fixed {
     $inst setPlacementStatus PLACED
 }
 dict for {name point} $clustered {
-    $group removeInst [$block findInst $name]
+    [lindex $groups [expr {max(0, [group_of $name])}]] removeInst [$block findInst $name]
 }
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
+foreach group $groups region $regions {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -706,6 +810,56 @@ if {$overflow > 100} {
     error "the global route of the patch overflows by $overflow, see $reports/functional.groute.log"
 }
 puts "$prefix: global route overflow $overflow"
+
+# REPAIR ON THE GLOBAL ROUTE
+# A revision may repair the patch once more on the global route's parasitics (ECO_ROUTE_REPAIR), ahead of the
+# detailed route. On A the placement estimate read -0.974 ns and the first extraction -17.233 ns, and the
+# timing ECO's repair of that moved 3,063 cells, whose detailed route then started from 155,463 violations.
+# New and resized cells are legalized here with every unchanged cell locked, and routed again in the
+# incremental global route, so that the detailed route runs once on the repaired netlist.
+if {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)} {
+    estimate_parasitics -global_routing
+    set route_setup [worst_slack -max -corner slow]
+    set route_tns [total_negative_slack -max -corner slow]
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -max_passes 100 -skip_buffer_removal
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    tee -file $reports/functional.groute_repair.log {global_route -end_incremental -allow_congestion -verbose}
+    check_placement -verbose -report_file_name $reports/functional.check_placement.rpt
+    estimate_parasitics -global_routing
+    report_checks -scenes [get_scenes slow] -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+        -digits 3 > $reports/functional.groute_setup.rpt
+    set moved 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start $name]} continue
+        if {[list [$inst getLocation] [$inst getOrient]] ne [dict get $start $name]} {
+            incr moved
+        }
+        if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+    }
+    set channel [open $reports/functional.placement.rpt a]
+    puts $channel [format "on the global route: setup %.3f ns (tns %.3f) before repair, %.3f ns (tns %.3f) after; %d cells of release 1.0 resized, %d moved" \
+        $route_setup $route_tns [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] $resized $moved]
+    close $channel
+    puts "$prefix: [exec tail -1 $reports/functional.placement.rpt]"
+}
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
