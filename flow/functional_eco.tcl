@@ -815,7 +815,7 @@ puts "$prefix: global route overflow $overflow"
 # A revision may repair the patch once more on the global route's parasitics (ECO_ROUTE_REPAIR), ahead of the
 # detailed route. On A the placement estimate read -0.974 ns and the first extraction -17.233 ns, and the
 # timing ECO's repair of that moved 3,063 cells, whose detailed route then started from 155,463 violations.
-# New and resized cells are legalized here with every unchanged cell locked, and routed again in the
+# New and resized cells are legalized here with the unchanged cells locked, and routed again in the
 # incremental global route, so that the detailed route runs once on the repaired netlist.
 if {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)} {
     estimate_parasitics -global_routing
@@ -823,11 +823,46 @@ if {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)} {
     set route_tns [total_negative_slack -max -corner slow]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 100 -skip_buffer_removal
+    # Cells within 5 um of a changed cell stay free as well, since five resized registers of the estimator
+    # found no place among locked neighbours (DPL-0036).
+    set reach [expr {5 * $dbu}]
+    set near_bin [expr {20 * $dbu}]
+    set zones [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        set box [$inst getBBox]
+        for {set i [expr {([$box xMin] - $reach) / $near_bin}]} {$i <= ([$box xMax] + $reach) / $near_bin} {incr i} {
+            for {set j [expr {([$box yMin] - $reach) / $near_bin}]} {$j <= ([$box yMax] + $reach) / $near_bin} {incr j} {
+                dict lappend zones $i,$j [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+            }
+        }
+    }
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+            || [$inst getPlacementStatus] ne "PLACED"} continue
+        set box [$inst getBBox]
+        set near 0
+        set keys {}
+        foreach x [list [$box xMin] [$box xMax]] {
+            foreach y [list [$box yMin] [$box yMax]] {
+                lappend keys [expr {$x / $near_bin}],[expr {$y / $near_bin}]
+            }
+        }
+        foreach key [lsort -unique $keys] {
+            if {$near || ![dict exists $zones $key]} continue
+            foreach zone [dict get $zones $key] {
+                lassign $zone x1 y1 x2 y2
+                if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+                    set near 1
+                    break
+                }
+            }
+        }
+        if {!$near} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }

@@ -185,34 +185,35 @@ Where the detours come from
 
 We then ran global routes alone, outside make, on the placed database of ``eco1_clock_a`` and, for comparison, on release 1.0.1's own final database without the patch. Each removed every signal and clock wire, routed with the ECO's reserves at 3 threads, and then gave setup at the slow corner on the global route's estimate and, for every signal net, its routed length against the half-perimeter of its pins (its span). A net counts as detoured below when its length exceeds twice its span plus 200 um.
 
-==============================================  ========  =========  ==========  ========  ===========  ==========
-Route (run)                                     Overflow  Demand     Wire (m)    Detoured  Excess (mm)  Setup (ns)
-==============================================  ========  =========  ==========  ========  ===========  ==========
-Release 1.0.1, no patch, 30 rounds (``gr_base``)  0         376,544    2.696       82        88           +0.013
-Patch, 20 rounds (``gr_it20``)                  62        498,614    3.646       310       572          -28.634
-Patch, 50 rounds (``gr_it50``)                  0         496,777    3.616       283       527          -27.658
-Patch, 50 rounds, 10% critical nets             0         496,777    3.616       283       527          -27.658
-Patch, 50 rounds, 30% critical nets             6         495,588    3.601       275       519          -19.583
-Patch, ``-use_cugr``                            762       not given  3.726       356       667          -16.899
-==============================================  ========  =========  ==========  ========  ===========  ==========
+=========================================  ========  =======  =====  ========  ======  =======
+Route                                      Overflow  Demand   Wire   Detoured  Excess  Setup
+                                                              (m)    nets      (mm)    (ns)
+=========================================  ========  =======  =====  ========  ======  =======
+Release 1.0.1, no patch, 30 rounds         0         376,544  2.696  82        88      +0.013
+Patch, 20 rounds                           62        498,614  3.646  310       572     -28.634
+Patch, 50 rounds                           0         496,777  3.616  283       527     -27.658
+Patch, 50 rounds, 10% critical nets        0         496,777  3.616  283       527     -27.658
+Patch, 50 rounds, 30% critical nets        6         495,588  3.601  275       519     -19.583
+Patch, ``-use_cugr``                       762       n/a      3.726  356       667     -16.899
+=========================================  ========  =======  =====  ========  ======  =======
 
-Demand is in gcell tracks, wire is the signal nets' routed length, and excess is the detoured nets' length beyond their span. The critical-net share is the router's ``-critical_nets_percentage``; at 10% the route came out identical. The other router (``-use_cugr``) took 4 seconds and left 762 of wire overflow.
+Setup is on the global route's estimate. Demand is in gcell tracks, wire is the signal nets' routed length, and excess is the detoured nets' length beyond their span. The critical-net share is the router's ``-critical_nets_percentage``; at 10% the route came out identical. The other router (``-use_cugr``) took 4 seconds and left 762 of wire overflow.
 
 The patch adds 358 mm of span (303 mm on its own nets) but 920 mm of routed wire. 375 mm of that growth lies on nets of release 1.0.1 whose pins did not move: 107 of them grew by more than 1 mm each, 280 mm in all (``net11993`` from 554 um to 4,147 um for a span of 536 um). Of those 107 nets, 68 join the west part of the central channel to V1 above it or to ch3, and most of the rest join ch3 or V1 to the channel's east part or the strip. They are the correlator's links through V1 north of the channel, the only way to ch3 below Metal5, and the patch's window sits in that passage. The guides of one of the patch's own nets, ``eco1_cell_1135_net`` (a span of 239 um, 4,003 um routed), run east from the channel on Metal5 to V2, up V2 to the north strip, west along it and down V1. Neither the number of rounds, nor priority for critical nets, nor the other router makes room where the passage has none.
 
 Two further placements were judged in the same way (a development copy of the stage with two options that are now committed, ``ECO_WINDOW_SIDES`` and ``ECO_WINDOW_GROUPS``):
 
-=====================================================================  =========  ==========  ==========  ========
-Placement                                                              Placement  Demand      Wire (m)    Setup,
-                                                                       setup      (tracks)                global
-                                                                       (ns)                               route (ns)
-=====================================================================  =========  ==========  ==========  ========
-One window above the channel (``eco1_clock_a``)                        -0.974     496,777     3.616       -27.658
-Two windows, one above and one below the channel, shared by distance   -4.631     422,791     3.086       -23.871
-Two windows, one above and one below, one engine's patch in each       -6.084     see below   see below   see below
-=====================================================================  =========  ==========  ==========  ========
+==============================================================  =========  =======  =====  =======
+Placement                                                       Placement  Demand   Wire   Global
+                                                                (ns)                (m)    route
+                                                                                           (ns)
+==============================================================  =========  =======  =====  =======
+One window above the channel (``eco1_clock_a``)                 -0.974     496,777  3.616  -27.658
+Two windows, one above and one below the channel, by distance   -4.631     422,791  3.086  -23.871
+Two windows, one above and one below, one engine in each        -6.084     619,883  5.618  -54.255
+==============================================================  =========  =======  =====  =======
 
-Split by distance, the patch left 123 detoured nets (155 mm beyond their spans), but its shifter's own nets then ran between the windows, about 1 mm each (0.34 to 0.55 pF on size-1 gates in the worst path). Split by engine, the windows went to ch3 and ch1, about 500 um from their engines, and the placement estimate was worse still. A region adjustment of 0 for every layer over the passage made the router report 35,628,720 tracks of capacity and left 2,740 of overflow, so that setting was not pursued.
+Setup is on the placement estimate after the stage's repair and on the global route's estimate. The last row's wire is the router's total for every net, the others count signal nets. Split by distance, the patch left 123 detoured nets (155 mm beyond their spans), but its shifter's own nets then ran between the windows, about 1 mm each (0.34 to 0.55 pF on size-1 gates in the worst path). Split by engine, the windows went to ch3 and ch1, about 500 um from their engines, and every wire to them crossed one of V1's ends, so the global route overflowed by 4,503 after 50 rounds. A region adjustment of 0 for every layer over the passage made the router report 35,628,720 tracks of capacity and left 2,740 of overflow, so that setting was not pursued.
 
 What is open
 ------------
