@@ -183,7 +183,7 @@ Two global routes alone of the same placed database, at 1 thread, compared the r
 Where the detours come from
 ---------------------------
 
-We then ran global routes alone, outside make, on the placed database of ``eco1_clock_a`` and, for comparison, on release 1.0.1's own final database without the patch. Each removed every signal and clock wire, routed with the ECO's reserves at 3 threads, and then gave setup at the slow corner on the global route's estimate and, for every signal net, its routed length against the half-perimeter of its pins (its span). A net counts as detoured below when its length exceeds twice its span plus 200 um.
+We then ran global routes alone, outside make, on the placed database of ``eco1_clock_a`` and, for comparison, on release 1.0.1's own final database without the patch (runs ``eco1_grx_base``, ``_it20``, ``_it50``, ``_crit10``, ``_crit30`` and ``_cugr``). Each removed every signal and clock wire, routed with the ECO's reserves at 3 threads, and then gave setup at the slow corner on the global route's estimate and, for every signal net, its routed length against the half-perimeter of its pins (its span). A net counts as detoured below when its length exceeds twice its span plus 200 um.
 
 =========================================  ========  =======  =====  ========  ======  =======
 Route                                      Overflow  Demand   Wire   Detoured  Excess  Setup
@@ -201,7 +201,7 @@ Setup is on the global route's estimate. Demand is in gcell tracks, wire is the 
 
 The patch adds 358 mm of span (303 mm on its own nets) but 920 mm of routed wire. 375 mm of that growth lies on nets of release 1.0.1 whose pins did not move: 107 of them grew by more than 1 mm each, 280 mm in all (``net11993`` from 554 um to 4,147 um for a span of 536 um). Of those 107 nets, 68 join the west part of the central channel to V1 above it or to ch3, and most of the rest join ch3 or V1 to the channel's east part or the strip. They are the correlator's links through V1 north of the channel, the only way to ch3 below Metal5, and the patch's window sits in that passage. The guides of one of the patch's own nets, ``eco1_cell_1135_net`` (a span of 239 um, 4,003 um routed), run east from the channel on Metal5 to V2, up V2 to the north strip, west along it and down V1. Neither the number of rounds, nor priority for critical nets, nor the other router makes room where the passage has none.
 
-Two further placements were judged in the same way (a development copy of the stage with two options that are now committed, ``ECO_WINDOW_SIDES`` and ``ECO_WINDOW_GROUPS``):
+Two further placements were judged in the same way, with the stage's placement run alone and then the same global route (runs ``eco1_win2_a`` and ``eco1_grp_a``, with the options ``ECO_WINDOW_SIDES`` and ``ECO_WINDOW_GROUPS`` of commit 13c3a9a):
 
 ==============================================================  =========  =======  =====  =======
 Placement                                                       Placement  Demand   Wire   Global
