@@ -823,14 +823,15 @@ if {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)} {
     set route_tns [total_negative_slack -max -corner slow]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 100 -skip_buffer_removal
-    # Cells within 5 um of a changed cell stay free as well, since five resized registers of the estimator
-    # found no place among locked neighbours (DPL-0036).
+    # Cells within 5 um of a resized cell of release 1.0 stay free as well, since five resized registers of
+    # the estimator found no place among locked neighbours (DPL-0036). Free around every new buffer too, the
+    # legalization moved 1,800 cells of release 1.0.
     set reach [expr {5 * $dbu}]
     set near_bin [expr {20 * $dbu}]
     set zones [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        if {![dict exists $start $name] || [dict get $masters $name] eq [[$inst getMaster] getName]} continue
         set box [$inst getBBox]
         for {set i [expr {([$box xMin] - $reach) / $near_bin}]} {$i <= ([$box xMax] + $reach) / $near_bin} {incr i} {
             for {set j [expr {([$box yMin] - $reach) / $near_bin}]} {$j <= ([$box yMax] + $reach) / $near_bin} {incr j} {
@@ -867,12 +868,26 @@ if {[info exists ::env(ECO_ROUTE_REPAIR)] && $::env(ECO_ROUTE_REPAIR)} {
             lappend locked $inst
         }
     }
-    global_route -start_incremental
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    tee -file $reports/functional.groute_repair.log {global_route -end_incremental -allow_congestion -verbose}
+    # The repaired netlist is routed globally again in full. The incremental route of the repair's nets and
+    # of the cells that legalization moved raised the demand from 422,791 to 530,678 gcell tracks, with 1,565
+    # of overflow.
+    pin_access
+    tee -file $reports/functional.groute_repair.log "global_route -allow_congestion -congestion_iterations 50 -verbose"
+    set channel [open $reports/functional.groute_repair.log]
+    set overflow ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} {
+            set overflow $total
+        }
+    }
+    close $channel
+    if {$overflow eq "" || $overflow > 100} {
+        error "the global route after repair overflows by '$overflow', see $reports/functional.groute_repair.log"
+    }
     check_placement -verbose -report_file_name $reports/functional.check_placement.rpt
     estimate_parasitics -global_routing
     report_checks -scenes [get_scenes slow] -path_delay max -group_path_count 5 -fields {slew cap fanout} \
