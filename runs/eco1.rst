@@ -215,6 +215,16 @@ Two windows, one above and one below, one engine in each        -6.084     619,8
 
 Setup is on the placement estimate after the stage's repair and on the global route's estimate. The last row's wire is the router's total for every net, the others count signal nets. Split by distance, the patch left 123 detoured nets (155 mm beyond their spans), but its shifter's own nets then ran between the windows, about 1 mm each (0.34 to 0.55 pF on size-1 gates in the worst path). Split by engine, the windows went to ch3 and ch1, about 500 um from their engines, and every wire to them crossed one of V1's ends, so the global route overflowed by 4,503 after 50 rounds. A region adjustment of 0 for every layer over the passage made the router report 35,628,720 tracks of capacity and left 2,740 of overflow, so that setting was not pursued.
 
+Repair on the global route
+--------------------------
+
+The split placement's misses were long but direct nets, which repair can buffer, so the stage got an option to repair on the global route's parasitics before the detailed route (``ECO_ROUTE_REPAIR``), and A's own settings took two windows with it (``make eco1_a`` at 8 threads in release 1.0.1's checkout):
+
+- Run ``eco1_rrep_a`` (commit 26bd841). Repair took setup on the global route's estimate from -23.871 ns to -1.546 ns (225 buffers, 325 cells resized, 97 pin swaps), but legalization with the cells within 5 um of every changed cell left free moved 1,800 cells of release 1.0, and the incremental global route of their nets then raised the demand from 422,791 to 530,678 gcell tracks, with 1,565 of overflow and -45.280 ns of setup. It was stopped before the detailed route. A first try with every unchanged cell locked (commit 13c3a9a) had stopped with DPL-0036 on five resized registers of the estimator.
+- Run ``eco1_rrep2_a`` (commit efd2c5a). Only the 80 resized cells of release 1.0 free their neighbours (562 cells moved), and the repaired netlist is routed globally again in full. Overflow was 0 at a demand of 473,311, but setup on the new route's estimate was -22.385 ns (TNS -2,342): the repair had put a chain of 25 rebuffers on one register's output, and the new route detoured old nets of the CORDIC iteration (0.256 to 0.299 pF on size-1 gates). It was stopped before the detailed route.
+
+A new global route of a changed netlist here detours other nets, so repair on one route does not carry over to the next. Revision A's stage is back to one window without this repair (commit fda6dbd), whose routed database (``eco1_clock_a``) is the best that A's ECO has reached.
+
 What is open
 ------------
 
