@@ -752,13 +752,15 @@ foreach inst [$block getInsts] {
 save_stage edit_placed
 
 # ROUTING
-# Every net but the supplies is routed again, the clock nets too. Routed for the touched nets only, the
-# global router read the 606,894 shapes of the kept wires as blockages of their whole gcells, which left
-# Metal2 157,686 of its 368,843 tracks before the layer adjustments were taken off again (81,760), and the
-# 2,365 nets of the patch overflowed by 11,613 to 13,380 over three sizes of the window, in gcells of no
-# capacity at all. The full route, as the global route stage runs it, sees the true demand of every net.
-# The clock nets' kept wires did the same in V1, where the clock branches run beside the window: A's route
-# overflowed by 43 in gcells of no capacity at the east edge of u_corr1_0, and by 0 with them routed again.
+# Every signal net is routed again. Routed for the touched nets only, the global router read the 606,894
+# shapes of the kept wires as blockages of their whole gcells, which left Metal2 157,686 of its 368,843
+# tracks before the layer adjustments were taken off again (81,760), and the 2,365 nets of the patch
+# overflowed by 11,613 to 13,380 over three sizes of the window, in gcells of no capacity at all. The full
+# route, as the global route stage runs it, sees the true demand of every net.
+# The clock nets keep their wires, unless the patch touched them. Their kept wires block whole gcells in V1
+# beside the window (A's route overflowed by 43 at the east edge of u_corr1_0), but routed again with the rest
+# they were sent around the crowded column too: sign-off read 5.762 ns of insertion and 3.786 ns of skew on
+# A's ECO database, against the limits of 3.0 and 0.6 ns.
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         touch [$iterm getNet]
@@ -768,13 +770,14 @@ puts "$prefix: [dict size $touched] nets touched by the patch"
 set cleared 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr cleared
     }
 }
-puts "$prefix: wires of $cleared signal and clock nets removed"
+puts "$prefix: wires of $cleared nets removed, the untouched clock nets' kept"
 
 # The patch adds about 420 mm of wire, most of it between the estimator, in the crowded west part of the
 # central channel, and the window in V1. With the flow's reserves (Metal2 0.45, Metal3 0.35, Metal4 and Metal5
