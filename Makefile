@@ -336,12 +336,15 @@ signoff_eco: signoff_eco_a signoff_eco_b
 	@cat $(ECO1_A)/signoff.result $(ECO1_B)/signoff.result
 	@! grep -q FAIL $(ECO1_A)/signoff.result $(ECO1_B)/signoff.result
 
+# The ECO adds 1,801 cells to the plan's 48,300 and removes 9. Its own checks run the patched bench.
+ECO1_PLANNED_CELLS := 50100
+
 signoff_eco_a: $(ECO1_A)/final.gds
 	@status=PASS; \
 	flock $(SIGNOFF_LOCK) signoff run signoff/bistre_mcc_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=FAIL; \
 	echo "$$status signoff bistre_mcc_eco1" > $(ECO1_A)/signoff.result; \
 	$(MAKE) --no-print-directory own_checks_final FINAL_DB=$(ECO1_A)/final.odb FINAL_NETLIST=$(ECO1_A)/final.v \
-	    FINAL_CHECKS_BUILD=build/checks_eco1 && echo "PASS own_checks_final $(ECO1_A)" >> $(ECO1_A)/signoff.result \
+	    FINAL_CHECKS_BUILD=build/checks_eco1 RESET_DESIGN=$(ECO1_SRC)/design.json PLANNED_CELLS=$(ECO1_PLANNED_CELLS) && echo "PASS own_checks_final $(ECO1_A)" >> $(ECO1_A)/signoff.result \
 	    || echo "FAIL own_checks_final $(ECO1_A)" >> $(ECO1_A)/signoff.result
 
 signoff_eco_b: $(ECO1_B)/final.gds
@@ -349,7 +352,7 @@ signoff_eco_b: $(ECO1_B)/final.gds
 	flock $(SIGNOFF_LOCK) signoff run signoff/bistre_mcc_b_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=FAIL; \
 	echo "$$status signoff bistre_mcc_b_eco1" > $(ECO1_B)/signoff.result; \
 	$(MAKE) --no-print-directory own_checks_final_b FINAL_DB_B=$(ECO1_B)/final.odb FINAL_NETLIST_B=$(ECO1_B)/final.v \
-	    FINAL_CHECKS_BUILD_B=build/checks_eco1_b && echo "PASS own_checks_final_b $(ECO1_B)" >> $(ECO1_B)/signoff.result \
+	    FINAL_CHECKS_BUILD_B=build/checks_eco1_b RESET_DESIGN=$(ECO1_SRC)/design.json PLANNED_CELLS=$(ECO1_PLANNED_CELLS) && echo "PASS own_checks_final_b $(ECO1_B)" >> $(ECO1_B)/signoff.result \
 	    || echo "FAIL own_checks_final_b $(ECO1_B)" >> $(ECO1_B)/signoff.result
 
 signoff_a: $(BUILD)/final.gds

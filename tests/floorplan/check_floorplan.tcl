@@ -41,6 +41,10 @@ if {[info exists ::env(SETTINGS_OVERRIDE)]} {
 }
 if {[catch {
     $settings eval [list source flow/settings.tcl]
+    # A database with a functional ECO is held to the ECO's own planned size.
+    if {[info exists ::env(PLANNED_CELLS)]} {
+        $settings eval [list set planned_cells $::env(PLANNED_CELLS)]
+    }
     if {$override ne ""} {
         $settings eval [list source $override]
     }

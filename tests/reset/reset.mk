@@ -1,7 +1,9 @@
 RESET_BUILD ?= build/reset
 RESET_SEEDS ?= 1 2 3 4
+# A patched copy's design file points the bench at the copy's sources and case files.
+RESET_DESIGN ?= design.json
 FINAL_NETLIST ?= build/flow/final.v
-RESET_CHECK := tclsh tests/reset/run.tcl -seeds "$(RESET_SEEDS)"
+RESET_CHECK := tclsh tests/reset/run.tcl -design $(RESET_DESIGN) -seeds "$(RESET_SEEDS)"
 RESET_FAILURE = '^FAIL reset $(1) seed [0-9]*: ERROR edge [0-9]*: in reset at edge E+2: bf_ready 1'
 
 .PHONY: check_reset check_reset_netlist
@@ -21,7 +23,7 @@ check_reset:
 check_reset_netlist:
 	@mkdir -p $(RESET_BUILD)
 	@echo "check_reset_netlist: expecting a failure with the reset pin of bf_ready tied high in a copy of $(FINAL_NETLIST)"
-	@! tclsh tests/reset/run.tcl -seeds 1 -build $(RESET_BUILD) -netlist $(FINAL_NETLIST) -drop_reset bf_ready \
+	@! tclsh tests/reset/run.tcl -design $(RESET_DESIGN) -seeds 1 -build $(RESET_BUILD) -netlist $(FINAL_NETLIST) -drop_reset bf_ready \
 		> $(RESET_BUILD)/netlist_dropped_reset.log 2>&1
 	@grep $(call RESET_FAILURE,netlist_dropped_reset) $(RESET_BUILD)/netlist_dropped_reset.log \
 		|| { echo "not the expected failure:"; grep '^FAIL' $(RESET_BUILD)/netlist_dropped_reset.log; exit 1; }

@@ -30,8 +30,10 @@ set netlist ""
 set dropped_reset ""
 set seeds {1 2 3 4}
 set build build/reset
+set design_file design.json
 foreach {option value} $argv {
     switch -- $option {
+        -design { set design_file $value }
         -netlist { set netlist $value }
         -drop_reset { set dropped_reset $value }
         -seeds { set seeds $value }
@@ -58,7 +60,7 @@ if {$netlist ne "" && ![file readable $netlist]} {
     fail "cannot read $netlist"
 }
 
-set design [json::json2dict [read_text design.json]]
+set design [json::json2dict [read_text $design_file]]
 set bench [dict get $design bench]
 
 # SOURCES
@@ -364,7 +366,8 @@ set start [clock milliseconds]
 for {set index 0} {$index < [llength $seeds]} {incr index 4} {
     set channels {}
     foreach seed [lrange $seeds $index [expr {$index + 3}]] {
-        set command [list timeout 600 $run/obj/bench +verilator+rand+reset+2 +verilator+seed+$seed +test=reset +period_ns=$period]
+        set command [list timeout 600 $run/obj/bench +verilator+rand+reset+2 +verilator+seed+$seed +test=reset +period_ns=$period \
+            +cases=[lindex [dict get $bench data] 0]/]
         lappend channels [open |[concat $command [list >& $run/seed$seed.log]] w]
     }
     foreach channel $channels {
