@@ -183,7 +183,7 @@ We plan 48,300 placed cells at width 10, within 1,000 either way:
 - 5,327 cells came out the same to within one cell in the third and fourth routed passes (``signoff_third``, 50,161 cells, and ``signoff_fourth``): the repair after placement, the scan-enable tree and the tree builder's own buffers and dummy loads.
 - 2,779 cells follow the flow's settings: hold buffers, our clock buffers and pads, later repair, scan links, splits and diodes. They grew by 252 from the third to the fourth pass, 227 of them hold buffers, when the hold margin at global route went from 0.05 to 0.12 ns.
 
-The tolerance covers hold repair using its whole budget of 1,300 delay cells together with one more change of the size seen between the two passes, and it stays below the step of one bit of ``CORR_WIDTH`` (about 1,450 placed cells). At width 12 we expect about 51,100 placed cells, an estimate without a layout. The floorplan check compares the routed database with this figure.
+The tolerance covers hold repair using its whole budget of 1,300 delay cells together with one more change of the size seen between the two passes, and it stays below the step of one bit of ``CORR_WIDTH`` (about 1,450 placed cells). At width 12 we expect about 51,100 placed cells, an estimate without a layout. The floorplan check compares the routed database with this figure. Release 1.1's functional ECO adds 1,801 cells and removes 9, so its databases are held to 50,100 within the same tolerance.
 
 The first estimate had the flops right (about 4,500 against 4,374) but gave the rest of the logic 24,200 cells, where the two rotators alone take 18,096 and the phase estimator 4,436. It also left out every cell that the flow adds apart from 1,300 hold cells: the tie cells, the clock tree and the repair and scan buffers.
 
@@ -379,7 +379,7 @@ Patch and netlist
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-The west part of the central channel, where the phase estimator sits, is 90 to 99% full in 50 um bins, so the new cells cannot go next to the registers that they serve. Each old net that gains loads in the patch keeps its old loads, and a new buffer beside its driver (a tap) takes the new ones, so that no register of release 1.0 drives the patch's long wires. The multiplexers go to the register pins that they drive, and taps and multiplexers are legalized there. The rest are placed by the global placer, at a target density of 0.35, inside the nearest window of rows whose free area takes them at 25% (found in 20 um bins; in revision A a 360 um window over V1 and the corner of ``u_corr1_0`` above the central channel, about 720 um from the estimator's registers, where the flow had capped V1's density at 20% to keep it for routing), with every old cell fixed. Repair then runs on the placement estimate; a cell of release 1.0 that it sizes gets its old size back, and new buffers and resized new cells are legalized with every other cell locked. Every signal and clock net is then routed again, globally with smaller layer reserves than the flow's and in full by the detailed router: routing only the touched nets around the kept wires overflowed, since the global router reads kept wires as blockages of whole gcells, and the kept clock wires alone did so in V1 beside the window (run record "Release 1.1 ECO"). The clock tree's cells and connections stay as they are. Antennas are repaired as in revision B, after the detailed route, and the timing ECO and final stages of release 1.0 run unchanged on the result. No macro, pin or clock cell moves.
+The west part of the central channel, where the phase estimator sits, is 90 to 99% full in 50 um bins, so the new cells cannot go next to the registers that they serve. Each old net that gains loads in the patch keeps its old loads, and a new buffer beside its driver (a tap) takes the new ones, so that no register of release 1.0 drives the patch's long wires. The multiplexers go to the register pins that they drive, and taps and multiplexers are legalized there. The rest are placed by the global placer, at a target density of 0.35, inside the nearest window of rows whose free area takes them at 25% (found in 20 um bins; in revision A a 360 um window over V1 and the corner of ``u_corr1_0`` above the central channel, about 720 um from the estimator's registers, where the flow had capped V1's density at 20% to keep it for routing), with every old cell fixed. Repair then runs on the placement estimate; a cell of release 1.0 that it sizes gets its old size back, and new buffers and resized new cells are legalized with every other cell locked. Every signal net is then routed again, globally with smaller layer reserves than the flow's and in full by the detailed router, since routing only the touched nets around the kept wires overflowed: the global router reads kept wires as blockages of whole gcells (run record "Release 1.1 ECO"). The clock nets keep their wires. Routed again with the rest, they were sent around the crowded column V1 like the signal nets, and sign-off read 5.762 ns of insertion and 3.786 ns of skew on A. The clock tree's cells, connections and wires stay as they are. Antennas are repaired as in revision B, after the detailed route, and the timing ECO and final stages of release 1.0 run unchanged on the result. No macro, pin or clock cell moves.
 
 Sign-off
 ~~~~~~~~
