@@ -225,6 +225,33 @@ The split placement's misses were long but direct nets, which repair can buffer,
 
 A new global route of a changed netlist here detours other nets, so repair on one route does not carry over to the next. Revision A's stage is back to one window without this repair (commit fda6dbd), whose routed database (``eco1_clock_a``) is the best that A's ECO has reached.
 
+Sign-off of A's best routed database
+------------------------------------
+
+No ECO database had reached sign-off, so A's best routed one, the antenna-clean route of ``eco1_clock_a`` (commit d07ff83), was finished by the final stage by hand, without the timing ECO (``FINAL_STAGE=route``, 4 threads), and signed off with ``signoff run signoff/bistre_mcc_eco1.toml -j 5`` and the own checks (run ``eco1_best_a``). Its figures are not recorded in ``runs/signoff.csv``, since the committed flow does not make this database.
+
+Sign-off gave ``SIGNOFF FAIL bistre_mcc_eco1 (not signed off): 27 passed; failed: slack, clocks, electrical, record``. These passed on the ECO's database and netlist:
+
+- ``rtl`` (38 of 38 outputs proved equal to the patched RTL, 111 of 16,218 compare points resting on 20,000 random cycles) and ``equiv`` against the patched netlist;
+- ``gatesim``, 24 of 24 runs of the patched bench on the final netlist, the weak-echo case included;
+- ``drc`` (0), ``lvs``, ``antenna``, ``routing`` (0 of 49,712 nets open), ``frozen`` (pins, their order, the outline and the clock tree unchanged), ``ir`` (1.18 mV), ``power`` (57.3 mW);
+- the goals: 4,096 cycles a zone, 34 cycles of zone latency, and 9 cells displaced against the ECO's 956 (2,056 added, 0 moved or resized).
+
+================================  ==============================================================================
+Check                             What failed
+================================  ==============================================================================
+slack                             setup -17.233 ns (slow), 190 endpoints; hold -2.716 ns (slow), -1.944 ns (fast)
+electrical                        469 slew and 86 capacitance misses at the slow corner (worst 986.7 fF)
+clocks                            port skew 0.882 ns at the slow corner; clock slew 1,073 ps at the typical corner
+record                            no recorded run of the configuration
+================================  ==============================================================================
+
+The own checks passed the scan shift through every chain and the four-state run, and failed three checks:
+
+- The clock check read 5.762 ns of insertion at ``u_correlator.partial_qq1_high[1]`` and 3.786 ns of skew at the slow corner (3.627 and 2.682 ns at the fast corner), with 1.169 ns of clock-pin slew. The correlator's registers in ch1 and ch3 are clocked through V1, and with their nets routed again the clock branches went around the crowded column like the signal nets. Sign-off's hold misses lie on the same correlator registers. The stage now keeps the clock nets' wires unless the patch touches them (commit b621a10).
+- The reset check compared the ECO's pixels with release 1.0's case files (``zone 0 pixel 287: expected 05d7020b tag 00, seen 05d7020a tag 00``), a one-LSB change that the new phase estimate makes. It now runs the patched copy's bench and case files for an ECO netlist, and passed 4 of 4 seeds on this netlist; its failing case (the reset of ``bf_ready`` removed) still fails as it must.
+- The floorplan check held 50,223 cells to the plan's 48,300 within 1,000. An ECO database is now held to 50,100 (the plan's size with the patch's 1,801 added and 9 removed cells), and this one then passed every item.
+
 What is open
 ------------
 
