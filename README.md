@@ -6,9 +6,9 @@ Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound 
 |---|---|
 | ![Routed layout of revision A, release 1.0](runs/layout_a_1_0.png) | ![Routed layout of revision B, release 1.0](runs/layout_b_1_0.png) |
 
-**Release 1.0.1, figures from a clean build of commit 0d2de9e: revisions A and B are signed off, with SIGNOFF PASS in the recorded and the release run of each, and every own script passes on both.** Release 1.0.1 is release 1.0's design (same RTL, constraints and sign-off configurations) built with two flow fixes that change its databases: the clock tree splits its fanout in name order, since a sort of object handles made two builds of one commit differ (record "Repeatability of revision A's build"), and the timing ECO keeps the diode nets' wires and takes the clock roots' spacing rule off while it routes, which cut its detailed routes' violations from thousands to the touched nets (record "Detailed routes of the timing ECO"). A clean clone ran `make -j2 signoff_a signoff_b SIGNOFF_ARGS=--record THREADS=8`, and `signoff run --release` then ran on both configurations in the same checkout (runs `release_1_0_1_a` and `release_1_0_1_b`, record "Release 1.0.1"). Revision A is the full outline. Revision B is the same netlist on an outline 56.7 um shorter, made by a script on A's final database (`flow/revision_b.tcl`), with its own configuration `signoff/bistre_mcc_b.toml` under the same limits. Release 1.0's figures are kept in the release history below. `signoff/pending` is empty.
+**Release 1.0.1, figures from a clean build of commit 0d2de9e: revisions A and B are signed off, with SIGNOFF PASS in the recorded and the release run of each, and every own script passes on both.** Release 1.0.1 is release 1.0's design (same RTL, constraints and sign-off configurations) built with two flow fixes that change its databases: the clock tree splits its fanout in name order, since a sort of object handles made two builds of one commit differ (record "Repeatability of revision A's build"), and the timing ECO keeps the diode nets' wires and takes the clock roots' spacing rule off while it routes, which cut its detailed routes' violations from thousands to the touched nets (record "Detailed routes of the timing ECO"). A clean clone ran `make -j2 signoff_a signoff_b SIGNOFF_ARGS=--record THREADS=8`, and `signoff run --release` then ran on both configurations in the same checkout (runs `release_1_0_1_a` and `release_1_0_1_b`, record "Release 1.0.1"). Revision A is the full outline. Revision B is the same netlist on an outline 56.7 um shorter, made by a script on A's final database (`flow/revision_b.tcl`), with its own configuration `signoff/bistre_mcc_b.toml` under the same limits. Release 1.0's figures are kept in the release history below. `signoff/pending` holds only release 1.1's misses.
 
-**Release 1.1 is not signed off.** It normalizes the correlation sum ahead of the phase estimator's CORDIC (interface note, "Phase estimate"), as a functional ECO on each revision's release 1.0.1 database: the patch in `eco/`, `flow/eco_patch.py` and `flow/functional_eco.tcl`, with the configurations `signoff/bistre_mcc_eco1.toml` and `signoff/bistre_mcc_b_eco1.toml`. Its patched RTL passes the bench (the new weak-echo case included) and its patched netlist passes sign-off's comparison with the RTL and its gate-level runs. On revision A the patch (1,801 new cells, 9 removed, no cell of release 1.0 moved) now routes to 0 violations and passes its antenna stage, once the clock nets are routed again with the rest (their kept wires blocked whole gcells beside the window). But the global route sends some of the patch's nets millimetres around the crowded column V1, so setup on the extraction is -17.233 ns, and the timing ECO's repair of those nets moved 3,063 cells in its first round against the ECO's goal of 956. Revision B's run with the same change was stopped in its detailed route (record "Release 1.1 ECO").
+**Release 1.1 is not signed off.** It normalizes the correlation sum ahead of the phase estimator's CORDIC (interface note, "Phase estimate"), as a functional ECO on each revision's release 1.0.1 database: the patch in `eco/`, `flow/eco_patch.py` and `flow/functional_eco.tcl`, with the configurations `signoff/bistre_mcc_eco1.toml` and `signoff/bistre_mcc_b_eco1.toml`. Its patched RTL passes the bench (the new weak-echo case included). On revision A the patch (1,801 new cells, 9 removed, no cell of release 1.0 moved) routes to 0 violations, and sign-off of that routed database, finished without the timing ECO, passed 27 checks: the comparison with the patched RTL, all 24 gate-level runs (the weak-echo case included), DRC, LVS, antennas, the frozen pins, outline and clock tree, the IR drop and the ECO's goal of at most 956 displaced cells (9). It failed setup (-17.233 ns at the slow corner), hold, slew and capacitance, and the clocks (run `eco1_best_a`). The patch has no room near the phase estimator, whose rows are 90 to 99% full, and its window lies in V1's passage to ch3, so the global route sends 153 nets millimetres around it. The clock nets, which that route also took, now keep their wires. Those misses stand in `signoff/pending`. Revision B's ECO has not reached sign-off (record "Release 1.1 ECO").
 
 ## Targets and results
 
@@ -40,12 +40,12 @@ The design is flat, so flat timing across a hierarchy does not apply. The specif
 
 The project's own scripts ran in the same make on each revision's final database and netlist (`make own_checks_final`, `make own_checks_final_b`): the scan shift simulation passes through all eight chains, the four-state simulation finds no unknown control output after reset, the reset run passes from four random start states, the clock check passes insertion, skew and clock slew at every corner, and the floorplan check passes utilization, the size against the plan and every placement target, with B's outline and no cell above B's edge.
 
-Open items and known weaknesses, none of them a miss of a target:
+Open items and known weaknesses. Apart from release 1.1's, none of them is a miss of a target:
 
 - Two builds of release 1.0's scripts differed from the clock tree on, by a few picoseconds. The cause was the clock tree's split order, now fixed; a clean build of 63fab9b then matched release 1.0's at every stage (record "Repeatability of revision A's build"). Release 1.0.1's own build was made once, not twice.
 - In B the quadratic targets of a few correlator gates that join logic on both sides of `u_asc0` fall over the macro, and legalization puts them up to 400 um apart. The ECO buffers those nets (B's setup went from -1.558 ns before it to +0.248 ns).
 - `make release` also runs the release 1.1 configurations, which are not built, so the release runs of release 1.0.1 ran by hand in the build's checkout (record "Release 1.0.1").
-- Release 1.1's ECO is not signed off on either revision and has not passed the timing ECO stage. On A its route detours patch nets (3,185 um of wire for three cells within 97 by 125 um), which the placement estimate (-0.974 ns) does not show. `eco_patch.py` chooses the patch on random patterns, so only sign-off's comparison with the RTL proves it.
+- Release 1.1's ECO is not signed off on either revision. On A no database of the committed flow has passed the timing ECO stage, and the stage's antenna repair on A's route took longer than its 90 minutes in its last make run with the clock wires kept (record "Release 1.1 ECO"), so `make signoff` is expected to stop there. `eco_patch.py` chooses the patch on random patterns, so only sign-off's comparison with the RTL proves it. That comparison passed on A's ECO netlist.
 - The timing ECO's round 2 still held one router thread for 9 minutes in one test (record "Detailed routes of the timing ECO").
 
 ## Release history
