@@ -255,16 +255,16 @@ The own checks passed the scan shift through every chain and the four-state run,
 What is open
 ------------
 
-- Neither revision's ECO database has passed the timing ECO stage, so ``bistre_mcc_eco1`` and ``bistre_mcc_b_eco1`` have not run, and ``make signoff`` with the ECO has not run.
-- A now routes and passes its antenna stage, but the route detours patch nets by up to 16 times their span, and setup on the extraction is -17.233 ns where the placement estimate read -0.974 ns. The patch needs room nearer the estimator or fewer wires through V1; a global route that leaves some overflow to the detailed router, in place of 50 rounds, is the next thing to measure, judged by the longest routed net against its span before any detailed route.
-- The timing ECO's repair of those nets moved 3,063 cells in its first round, and the ECO's goal allows 956 moved or removed cells.
-- B's make run with the clock nets routed again (``eco1_clock_b``, global-route overflow 0) was stopped in its detailed route (34,397, 17,955, 16,715, 3,733, 2,282 violations after five iterations).
-- The full route of every net costs wire: 3.64 m on A after the edit stage against 2.82 m in release 1.0.1.
+- Neither revision's ECO database of the committed flow has passed the timing ECO stage, and ``make signoff`` with the ECO has not run. ``bistre_mcc_eco1`` ran once, on A's best routed database finished without the timing ECO, and its misses stand in ``signoff/pending``.
+- A's patch has no room near the estimator. One window in V1's passage to ch3 detours 153 nets (-17.233 ns on the extraction), two windows split by distance put the shifter's nets between them (-23.871 ns on the global route's estimate), one engine in each window crosses both ends of V1 (4,503 of overflow), and repair on the global route does not carry over to the next route. What is left to try is room next to the estimator, which means moving cells of release 1.0 out of the channel beyond the ECO's goal of 956, or a smaller patch.
+- The stage now keeps the clock nets' wires. On A that gives 43 of global-route overflow at the east edge of ``u_corr1_0``, and its earlier make run with kept clock wires (``eco1_a``) spent its antenna stage's 90 minutes on one detailed route.
+- B's make run with the clock wires kept (``eco1_keep_b``) was still in its detailed route when this record was written.
 - ``eco_patch.py`` chooses the patch by random patterns, and a wrong choice is found only by sign-off's comparison with the RTL. A formal check of each patched input inside the script would catch it before placement.
 
 Not checked
 -----------
 
-- Attempts 1 to 19 start from release 1.0's databases; ``eco1_a``, ``eco1_b``, B2 to B5, attempt 20 and the ``eco1_ant`` and ``eco1_clock`` runs from release 1.0.1's.
-- The moved-cell count of the timing ECO's round is the stage's own, against the routed ECO database; sign-off's count against release 1.0.1 has not run.
+- Attempts 1 to 19 start from release 1.0's databases. ``eco1_a``, ``eco1_b``, B2 to B5, attempt 20 and every later run start from release 1.0.1's.
+- The moved-cell count of the timing ECO's round is the stage's own, against the routed ECO database. Sign-off's count against release 1.0.1 ran only on ``eco1_best_a``, which had no timing ECO.
+- The clock nets' detours were measured on A only. B's earlier runs that routed its clock nets again were stopped before any clock check.
 - The random patterns choose the patch but do not prove it; sign-off's equivalence check does.
