@@ -252,11 +252,32 @@ The own checks passed the scan shift through every chain and the four-state run,
 - The reset check compared the ECO's pixels with release 1.0's case files (``zone 0 pixel 287: expected 05d7020b tag 00, seen 05d7020a tag 00``), a one-LSB change that the new phase estimate makes. It now runs the patched copy's bench and case files for an ECO netlist, and passed 4 of 4 seeds on this netlist; its failing case (the reset of ``bf_ready`` removed) still fails as it must.
 - The floorplan check held 50,223 cells to the plan's 48,300 within 1,000. An ECO database is now held to 50,100 (the plan's size with the patch's 1,801 added and 9 removed cells), and this one then passed every item.
 
+The clock wires kept
+--------------------
+
+With the stage keeping the clock nets' wires (commit b621a10), ``make eco1_a THREADS=6`` in release 1.0.1's checkout (run ``eco1_keep_a``) placed the patch as in ``eco1_clock_a``, and its global route overflowed by 43, as in ``eco1_a``. The detailed route went::
+
+    27,401  10,218  9,001  1,157  333  163  29  17  17  0
+
+in 46 minutes. The own clock check on that database, before antennas and the timing ECO:
+
+=========  ===================  ==============  ==========================
+Corner     Insertion (ns)       Skew (ns)       Release 1.0.1's A (ns)
+=========  ===================  ==============  ==========================
+slow       1.975 to 2.590       0.615 (fails)   1.951 to 2.522, 0.572
+typical    up to 1.708          0.388           1.298 to 1.624
+fast       0.951 to 1.193       0.242           0.932 to 1.135
+=========  ===================  ==============  ==========================
+
+The clock tree is intact, but the latest sink, the correlator register ``operand_desc[21]``, arrives 68 ps later than release 1.0.1's latest. Its clock wire and buffers are the release's, so the extra delay is taken to come from the coupling of the signal wires that the full route laid beside it. That was not traced. The skew at the slow corner is now 15 ps over the limit of 0.6 ns. The timing ECO stage does not repair skew.
+
+The antenna stage then found the same nets as in ``eco1_a`` and inserted 416 diodes. Its detailed route went 6,378, 1,030, 887, 209, 206, 155, 148, 144 and 144, the same sequence as before, and it was still running at 144 when this record was written.
+
 What is open
 ------------
 
 - Neither revision's ECO database of the committed flow has passed the timing ECO stage, and ``make signoff`` with the ECO has not run. ``bistre_mcc_eco1`` ran once, on A's best routed database finished without the timing ECO, and its misses stand in ``signoff/pending``.
-- A's patch has no room near the estimator. One window in V1's passage to ch3 detours 153 nets (-17.233 ns on the extraction), two windows split by distance put the shifter's nets between them (-23.871 ns on the global route's estimate), one engine in each window crosses both ends of V1 (4,503 of overflow), and repair on the global route does not carry over to the next route. What is left to try is room next to the estimator, which means moving cells of release 1.0 out of the channel beyond the ECO's goal of 956, or a smaller patch.
+- A's patch has no room near the estimator. One window in V1's passage to ch3 detours 153 nets (-17.233 ns on the extraction), two windows split by distance put the shifter's nets between them (-23.871 ns on the global route's estimate), one engine in each window crosses both ends of V1 (4,503 of overflow), and repair on the global route does not carry over to the next route. What is left to try is room next to the estimator, or a smaller patch. The patch's 1,801 cells take 17,819 um2, and the west part of the channel has no free row area left in 40 um bins (the estimator's own 360 by 240 um, 96% full), so making that room would move about as many cells of release 1.0 as the patch has, beyond the ECO's goal of 956 moved or removed.
 - The stage now keeps the clock nets' wires. On A that gives 43 of global-route overflow at the east edge of ``u_corr1_0``, and its earlier make run with kept clock wires (``eco1_a``) spent its antenna stage's 90 minutes on one detailed route.
 - B's make run with the clock wires kept (``eco1_keep_b``) was still in its detailed route when this record was written.
 - ``eco_patch.py`` chooses the patch by random patterns, and a wrong choice is found only by sign-off's comparison with the RTL. A formal check of each patched input inside the script would catch it before placement.
