@@ -269,7 +269,7 @@ typical    up to 1.708          0.388           1.298 to 1.624
 fast       0.951 to 1.193       0.242           0.932 to 1.135
 =========  ===================  ==============  ==========================
 
-The clock tree is intact, but the latest sink, the correlator register ``operand_desc[21]``, arrives 68 ps later than release 1.0.1's latest. Its clock wire and buffers are the release's, so the extra delay is taken to come from the coupling of the signal wires that the full route laid beside it. That was not traced. The skew at the slow corner is now 15 ps over the limit of 0.6 ns. The timing ECO stage does not repair skew.
+The clock tree is intact, but the latest sink, the correlator register ``operand_desc[21]``, arrives 68 ps later than release 1.0.1's latest. Its clock wire and buffers are the release's, but the own check's extraction of its leaf net (``clknet_3_5__leaf_clock_tap_u_correlator_u_gate_16_net``, 8 pins) gives 79.6 fF against 62.1 fF on release 1.0.1's final database, so the signal wires that the full route laid beside it add coupling. The skew at the slow corner is now 15 ps over the limit of 0.6 ns. The timing ECO stage does not repair skew.
 
 The antenna stage then found the same nets as in ``eco1_a`` and inserted 416 diodes. Its detailed route went 6,378, 1,030, 887, 209, 206, 155, 148, 144 and 144, the same sequence as before, and it was still running at 144 when this record was written.
 
