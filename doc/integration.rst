@@ -84,6 +84,6 @@ Scan uses eight chains with ``scan_mode`` held high for the whole test and ``sca
 Release 1.1
 -----------
 
-Release 1.1 changes the phase estimate of both revisions (interface note, "Phase estimate") by a functional ECO on each release 1.0 final database. Its sign-off configurations keep the pins, their order, the outline and the clock tree of release 1.0, so the pin table and the outline above hold unchanged, and a neighbour's placement of the block stays as it was. The clock tree keeps its cells, connections and wires, so its insertion delays are expected to stay as above. They will still come from release 1.1's own clock check. The patch adds no register, so the scan chains keep their length and order. ``make views_eco`` writes the same set of views for both ECO databases into ``build/flow_eco1/views`` and ``build/flow_b_eco1/views``, each with its list of cells moved against its release 1.0 start.
+Release 1.1 changes the phase estimate of both revisions (interface note, "Phase estimate") by a functional ECO on each release 1.0 final database. Its sign-off configurations keep the pins, their order, the outline and the clock tree of release 1.0, so the pin table and the outline above hold unchanged, and a neighbour's placement of the block stays as it was. The clock tree keeps its cells, connections and wires, but the new signal wires beside it add coupling. On A's routed ECO database before the timing ECO, the own clock check read 1.975 to 2.590 ns at the slow corner, against 1.951 to 2.522 ns above (run record "Release 1.1 ECO"). Release 1.1's insertion delays will come from its own clock check on the final databases. The patch adds no register, so the scan chains keep their length and order. ``make views_eco`` writes the same set of views for both ECO databases into ``build/flow_eco1/views`` and ``build/flow_b_eco1/views``, each with its list of cells moved against its release 1.0 start.
 
 The new logic lies inside the phase estimator, whose paths start and end at its own registers, so the timing arcs of the ports are not expected to change beyond the repair's effect on shared nets. The insertion delay and the timing models of release 1.1 are not given here yet, because its final databases have not been signed off. They come from the project's clock check and ``make views_eco`` on those databases.
