@@ -271,15 +271,15 @@ fast       0.951 to 1.193       0.242           0.932 to 1.135
 
 The clock tree is intact, but the latest sink, the correlator register ``operand_desc[21]``, arrives 68 ps later than release 1.0.1's latest. Its clock wire and buffers are the release's, but the own check's extraction of its leaf net (``clknet_3_5__leaf_clock_tap_u_correlator_u_gate_16_net``, 8 pins) gives 79.6 fF against 62.1 fF on release 1.0.1's final database, so the signal wires that the full route laid beside it add coupling. The skew at the slow corner is now 15 ps over the limit of 0.6 ns. The timing ECO stage does not repair skew.
 
-The antenna stage then found the same nets as in ``eco1_a`` and inserted 416 diodes. Its detailed route went 6,378, 1,030, 887, 209, 206, 155, 148, 144 and 144, the same sequence as before, and it was still running at 144 when this record was written.
+The antenna stage then found the same nets as in ``eco1_a`` and inserted 416 diodes. Its detailed route went 6,378, 1,030, 887, 209, 206, 155, 148, 144 and 144, the same sequence as before, and ended with 3 violations. The second round inserted 6 diodes and its route went 593, 71, 28, 11 and 11, when make stopped the stage (``stage antennas stopped at its time limit of 90 minutes``), again exactly as in ``eco1_a``.
 
 What is open
 ------------
 
 - Neither revision's ECO database of the committed flow has passed the timing ECO stage, and ``make signoff`` with the ECO has not run. ``bistre_mcc_eco1`` ran once, on A's best routed database finished without the timing ECO, and its misses stand in ``signoff/pending``.
 - A's patch has no room near the estimator. One window in V1's passage to ch3 detours 153 nets (-17.233 ns on the extraction), two windows split by distance put the shifter's nets between them (-23.871 ns on the global route's estimate), one engine in each window crosses both ends of V1 (4,503 of overflow), and repair on the global route does not carry over to the next route. What is left to try is room next to the estimator, or a smaller patch. The patch's 1,801 cells take 17,819 um2, and the west part of the channel has no free row area left in 40 um bins (the estimator's own 360 by 240 um, 96% full), so making that room would move about as many cells of release 1.0 as the patch has, beyond the ECO's goal of 956 moved or removed.
-- The stage now keeps the clock nets' wires. On A that gives 43 of global-route overflow at the east edge of ``u_corr1_0``, and its earlier make run with kept clock wires (``eco1_a``) spent its antenna stage's 90 minutes on one detailed route.
-- B's make run with the clock wires kept (``eco1_keep_b``) was still in its detailed route when this record was written.
+- The stage now keeps the clock nets' wires. On A that gives 43 of global-route overflow at the east edge of ``u_corr1_0``, and A's antenna stage then runs past its limit of 90 minutes, twice now (``eco1_a``, ``eco1_keep_a``), so ``make signoff`` stops there.
+- B's make run with the clock wires kept (``eco1_keep_b``, 8 threads) overflowed its global route by 0 at 392,295 gcell tracks of demand. Its detailed route went 32,284, 13,496, 11,458, 3,501, 2,108, 1,406, 1,304, 976, 782, 553, 452 and 257 in 12 iterations, about 12 minutes each, and was stopped for landing.
 - ``eco_patch.py`` chooses the patch by random patterns, and a wrong choice is found only by sign-off's comparison with the RTL. A formal check of each patched input inside the script would catch it before placement.
 
 Not checked
