@@ -4,14 +4,18 @@
 Both netlists come from flow/netlist_dump.tcl. Nets are compared by their logic function over random
 values of the registers, macro outputs and input ports, which match by name in both. A new register input
 whose function the old netlist lacks is rebuilt from the new netlist's gates, reusing every old net that
-already carries a needed function. The result is a Tcl file of edits for flow/functional_eco.tcl.
+already carries a needed function, and yosys then proves each patched input equal to the new netlist's.
+The result is a Tcl file of edits for flow/functional_eco.tcl.
 """
 
 import argparse
 import fnmatch
 import itertools
+import os
 import re
+import subprocess
 import sys
+import tempfile
 
 import numpy as np
 
@@ -22,6 +26,7 @@ CUBE_LITERALS = 6
 DEPTH_ALLOWANCE = 2
 CHECK_SETS = 8
 SEED = 20261225
+PROOF_SECONDS = 1800
 
 
 # LIBERTY
@@ -346,6 +351,98 @@ def boundary_tables(netlists, seed=SEED, uniform=False):
 
 
 
+# FORMAL CHECK
+
+def cone_gates(netlist, sim, cells, nets):
+    gates = set()
+    seen = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in seen or net in sim.boundary_nets:
+            continue
+        seen.add(net)
+        driver = sim.drivers.get(net)
+        if driver is None:
+            raise SystemExit(f"eco_patch: net {net} in a changed cone has no driver")
+        gates.add(driver[0])
+        master, pins = netlist.insts[driver[0]]
+        stack.extend(pins[pin] for pin in cells[master]["inputs"] if pin in pins)
+    return sorted(gates)
+
+
+def write_miter(path, sides, cells, outputs):
+    """Both cones in one module: sides are (prefix, netlist, sim, gates), outputs pairs of nets."""
+    inputs = {}
+    names = {}
+
+    def name_of(prefix, sim, net):
+        key = sim.boundary_nets.get(net)
+        if key is not None:
+            return inputs.setdefault(key, f"b{len(inputs)}")
+        return names.setdefault((prefix, net), f"{prefix}{len(names)}")
+
+    lines = []
+    for prefix, netlist, sim, gates in sides:
+        for gate in gates:
+            master, pins = netlist.insts[gate]
+            cell = cells[master]
+            connections = []
+            for pin in cell["inputs"]:
+                # An open input reads 0, as in the simulation.
+                text = name_of(prefix, sim, pins[pin]) if pin in pins else "1'b0"
+                connections.append(f".{pin}({text})")
+            for pin in cell["functions"]:
+                if pin in pins:
+                    connections.append(f".{pin}({name_of(prefix, sim, pins[pin])})")
+            lines.append(f"    {master} {prefix}g{len(lines)} ({', '.join(connections)});")
+    bits = []
+    for (old_prefix, old_sim, old_net), (new_prefix, new_sim, new_net) in outputs:
+        bits.append(f"{name_of(old_prefix, old_sim, old_net)} ^ {name_of(new_prefix, new_sim, new_net)}")
+    with open(path, "w") as channel:
+        ports = sorted(inputs.values(), key=lambda text: int(text[1:]))
+        channel.write(f"module eco_check ({', '.join(ports + ['differ'])});\n")
+        for port in ports:
+            channel.write(f"    input {port};\n")
+        channel.write(f"    output [{len(bits) - 1}:0] differ;\n")
+        for wire in names.values():
+            channel.write(f"    wire {wire};\n")
+        channel.write("\n".join(lines) + "\n")
+        for index, bit in enumerate(bits):
+            channel.write(f"    assign differ[{index}] = {bit};\n")
+        channel.write("endmodule\n")
+
+
+def prove(liberty, patched, patched_sim, new, new_sim, cells, pairs):
+    """Indices of the pairs (patched net, new net) that differ for some boundary values. A proof that does not
+    end within its time is an error, never a pass."""
+    left = list(range(len(pairs)))
+    differ = []
+    with tempfile.TemporaryDirectory() as folder:
+        while left:
+            sides = [("p", patched, patched_sim, cone_gates(patched, patched_sim, cells, [pairs[i][0] for i in left])),
+                     ("n", new, new_sim, cone_gates(new, new_sim, cells, [pairs[i][1] for i in left]))]
+            outputs = [(("p", patched_sim, pairs[i][0]), ("n", new_sim, pairs[i][1])) for i in left]
+            miter = os.path.join(folder, "check.v")
+            write_miter(miter, sides, cells, outputs)
+            script = (f"read_liberty -ignore_miss_func {liberty}; read_verilog {miter}; hierarchy -top eco_check; "
+                      f"flatten; opt_clean; sat -prove differ 0 -show differ -timeout {PROOF_SECONDS}")
+            run = subprocess.run(["yosys", "-p", script], capture_output=True, text=True)
+            log = run.stdout
+            if "SAT proof finished - no model found: SUCCESS!" in log:
+                break
+            row = re.search(r"^\s*\\differ\s+\S+\s+\S+\s+([01]+)\s*$", log, re.M)
+            if "SAT proof finished - model found: FAIL!" not in log or row is None or len(row.group(1)) != len(left):
+                raise SystemExit(f"eco_patch: the formal check ended without a verdict:\n{log[-2000:]}{run.stderr[-1000:]}")
+            bits = row.group(1)[::-1]
+            failing = [left[i] for i, bit in enumerate(bits) if bit == "1"]
+            if not failing:
+                raise SystemExit("eco_patch: the formal check found a difference on no output")
+            differ.extend(failing)
+            left = [i for i in left if i not in set(failing)]
+    return sorted(differ)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", required=True)
@@ -651,6 +748,13 @@ def main():
                           if not np.array_equal(patched_sim.values[patched.insts[name][1][pin]], check_sim.values[net]))
         failed = sorted(failed)
         report.append(f"check {attempt + 1} on {CHECK_SETS * WORDS * 64} other patterns: {len(failed)} of {len(changed)} inputs differ")
+        if not failed:
+            # The patterns choose the patch and a proof accepts it.
+            pairs = [(patched.insts[name][1][pin], net) for name, pin, net in changed]
+            proved_wrong = prove(args.liberty, patched, patched_sim, new, check_sim, cells, pairs)
+            failed = sorted((changed[i][0], changed[i][1]) for i in proved_wrong)
+            report.append(f"formal check {attempt + 1}: {len(changed) - len(failed)} of {len(changed)} inputs proved equal"
+                          + (f", differing: {' '.join(name + '/' + pin for name, pin in failed)}" if failed else ""))
         if not failed:
             break
         if any(name in exact for name, pin in failed):

@@ -273,6 +273,19 @@ The clock tree is intact, but the latest sink, the correlator register ``operand
 
 The antenna stage then found the same nets as in ``eco1_a`` and inserted 416 diodes. Its detailed route went 6,378, 1,030, 887, 209, 206, 155, 148, 144 and 144, the same sequence as before, and ended with 3 violations. The second round inserted 6 diodes and its route went 593, 71, 28, 11 and 11, when make stopped the stage (``stage antennas stopped at its time limit of 90 minutes``), again exactly as in ``eco1_a``.
 
+Formal check of the patch
+-------------------------
+
+``eco_patch.py`` chose the patch on random patterns only, so the fault in ``x[23]`` and ``x[24]`` (section "Function") was found by sign-off after placement. The script now writes both netlists' cones of every changed register input into one miter, with the registers, macro outputs and input ports as shared free inputs, and yosys proves that no input differs (``sat -prove``, 30 minutes at most). An input that the proof finds different gets its new cone copied whole, and a proof that ends without a verdict stops the stage.
+
+On the release 1.0.1 databases of both revisions the script ran in 29 s (B) and 33 s (A), and wrote the same edits as before::
+
+    register and macro inputs changed: 142
+    check 1 on 32768 other patterns: 0 of 142 inputs differ
+    formal check 1: 142 of 142 inputs proved equal
+
+Run with a bit of the register's own bus allowed as a cube literal again, which made the faulty patch, the proof found exactly the four inputs that sign-off had found (``x[23]`` and ``x[24]`` of both engines). The second attempt then copied their cones whole, and the random check found ``engine[0].x[23]`` still different, so the script stopped (``eco_patch: copied cones still differ``). The whole-cone copy reuses old nets whose values agree on the choosing patterns only, and here one of them did not agree on the checking patterns. The script stops in that case rather than passing the patch on, but that copy cannot repair such an input.
+
 What is open
 ------------
 
@@ -280,7 +293,6 @@ What is open
 - A's patch has no room near the estimator. One window in V1's passage to ch3 detours 153 nets (-17.233 ns on the extraction), two windows split by distance put the shifter's nets between them (-23.871 ns on the global route's estimate), one engine in each window crosses both ends of V1 (4,503 of overflow), and repair on the global route does not carry over to the next route. What is left to try is room next to the estimator, or a smaller patch. The patch's 1,801 cells take 17,819 um2, and the west part of the channel has no free row area left in 40 um bins (the estimator's own 360 by 240 um, 96% full), so making that room would move about as many cells of release 1.0 as the patch has, beyond the ECO's goal of 956 moved or removed.
 - The stage now keeps the clock nets' wires. On A that gives 43 of global-route overflow at the east edge of ``u_corr1_0``, and A's antenna stage then runs past its limit of 90 minutes, twice now (``eco1_a``, ``eco1_keep_a``), so ``make signoff`` stops there.
 - B's make run with the clock wires kept (``eco1_keep_b``, 8 threads) overflowed its global route by 0 at 392,295 gcell tracks of demand. Its detailed route went 32,284, 13,496, 11,458, 3,501, 2,108, 1,406, 1,304, 976, 782, 553, 452 and 257 in 12 iterations, about 12 minutes each, and was stopped for landing.
-- ``eco_patch.py`` chooses the patch by random patterns, and a wrong choice is found only by sign-off's comparison with the RTL. A formal check of each patched input inside the script would catch it before placement.
 
 Not checked
 -----------
@@ -288,4 +300,4 @@ Not checked
 - Attempts 1 to 19 start from release 1.0's databases. ``eco1_a``, ``eco1_b``, B2 to B5, attempt 20 and every later run start from release 1.0.1's.
 - The moved-cell count of the timing ECO's round is the stage's own, against the routed ECO database. Sign-off's count against release 1.0.1 ran only on ``eco1_best_a``, which had no timing ECO.
 - The clock nets' detours were measured on A only. B's earlier runs that routed its clock nets again were stopped before any clock check.
-- The random patterns choose the patch but do not prove it; sign-off's equivalence check does.
+- The formal check in ``eco_patch.py`` proves the patch's register inputs against the patched synthesis, not against the RTL; sign-off's equivalence check does the latter on the final netlist.
