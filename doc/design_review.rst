@@ -237,6 +237,6 @@ Release 1.1 changes the phase estimator's architecture, so the specification cha
 Weaknesses still open
 ---------------------
 
-- R3 holds on average, not for every pixel. Over 64 start phases the weak-echo estimates come out at +21.0 and -14.3 LSB against a true 20.9, but a single weak pixel can still come out with the wrong sign, because the operands are cut to their top bits by truncation and the vectoring CORDIC takes small sums without scaling them up (a sum of (8, 0) gives 101 LSB). A leading-zero normalization of the sum ahead of the CORDIC would remove the second cause. Release 1.1 adds that normalization (review of release 1.1, and the interface note's weak-echo figures); the item stays here until the ``weak`` case passes on both ECO netlists. It passed in sign-off's gate-level runs on A's routed ECO netlist (run ``eco1_best_a``), which has not passed timing, and has not run on B's.
+- R3 holds on average, not for every pixel. Over 64 start phases the weak-echo estimates come out at +21.0 and -14.3 LSB against a true 20.9, but a single weak pixel can still come out with the wrong sign, because the operands are cut to their top bits by truncation and the vectoring CORDIC takes small sums without scaling them up (a sum of (8, 0) gives 101 LSB). A leading-zero normalization of the sum ahead of the CORDIC would remove the second cause. Release 1.1 adds that normalization (review of release 1.1, and the interface note's weak-echo figures); the item stays here until the ``weak`` case passes on both ECO netlists. It passed in sign-off's gate-level runs on A's routed ECO netlist (run ``eco1_best_a``), which has not passed timing, and on B's patched netlist before its antennas and timing ECO (run ``eco1_gatesim_b``); B's final netlist does not exist yet.
 - The mutant draws with seeds 2 and 3 leave eight survivors that no test within the specification reaches (run record "Mutant draws with seeds 2 and 3"): one equivalent, one unreachable from reset, one address permutation of a bank, and five registers without reset that are cleared by their inputs or reloaded before use. The final phase angle is always odd, so no case can put it on a rounding midpoint.
 - Scan shift is checked by simulation of the stitched netlist, which sees chain lengths and connections but not two flops swapped within a chain.

@@ -273,6 +273,20 @@ The clock tree is intact, but the latest sink, the correlator register ``operand
 
 The antenna stage then found the same nets as in ``eco1_a`` and inserted 416 diodes. Its detailed route went 6,378, 1,030, 887, 209, 206, 155, 148, 144 and 144, the same sequence as before, and ended with 3 violations. The second round inserted 6 diodes and its route went 593, 71, 28, 11 and 11, when make stopped the stage (``stage antennas stopped at its time limit of 90 minutes``), again exactly as in ``eco1_a``.
 
+Revision B's patched netlist
+----------------------------
+
+``make eco1_b THREADS=8`` ran again in release 1.0.1's checkout (commit 850ee82's flow). Its placement is B5's, with two windows (360 um at (410, 988) um and 380 um at (370, 168) um), 1,801 cells added and 9 removed, and the global route overflowed by 0. The netlist of its placed database, which holds the patch and the edit stage's repair, was run through sign-off's gate-level group by a configuration that points at it (run ``eco1_gatesim_b``, not committed)::
+
+    PASS  gatesim      24 of 24 items passed, 173 s
+
+The ``phase`` run played the patched copy's ``weak`` case (``+cases=build/eco1/src/tests/cases/``) on the synthesized patch and on B's netlist. The antenna diodes and the timing ECO, which come later, add no logic, but B's final netlist has not been simulated.
+
+Slow workers of the detailed route
+----------------------------------
+
+In B's detailed route every iteration took 8 to 20 minutes with one or two threads busy for most of it. Three stack samples of those threads, taken with gdb while they ran, were all in ``drt::FlexGridGraph::search`` under ``FlexDRWorker::routeNet``: maze searches of a worker that rips up and routes again, not the worker initialization that held release 1.0.1's timing ECO (``initMazeCost_connFig``). Which workers they were was not found; the iterations' violations lie at the windows (section "Antennas on the global route"), so a crowded window is the likely cause.
+
 Formal check of the patch
 -------------------------
 

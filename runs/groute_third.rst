@@ -1,5 +1,5 @@
 Pipelined multipliers, a new outline and the BIST gate-level failure
-===================================================================
+====================================================================
 
 The second routed pass (record "Second routed pass, from a clean checkout") left four problems that global route could judge again: setup on the correlator's multipliers, 58.3% utilization, clock slew under one leaf buffer, and the final netlist's BIST gate-level tests. Each fix below was judged at global route with the fitted wire capacitance, on 8 threads unless noted.
 

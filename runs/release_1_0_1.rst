@@ -56,5 +56,5 @@ Sign-off's frozen comparison of B against A's final database kept the logic, the
 What was not run
 ----------------
 
-- No second build of 0d2de9e was made. The record "Repeatability of revision A's build" built 63fab9b twice and found every stage equal through the timing ECO once a global-route database's bytes are set aside, and the clock-tree stage of the fixed flow gave equal databases twice; the fixed flow's full build was not repeated.
+- A second build of 0d2de9e was made later and gave the same databases at every stage for both revisions (record "Repeatability of revision A's build", section "Second build of release 1.0.1").
 - The figures differ from release 1.0's because the clock tree's splits now come in name order: from the clock tree on, the databases are new ones.

@@ -15,21 +15,21 @@ Sign-off
 
 The verdict was SIGNOFF FAIL with 25 checks passed. Setup is met in every mode and corner. The gate-level simulation passes on both netlists, and ``runs/signoff.csv`` was written. Those two checks failed only because their rows still stood in ``signoff/pending``.
 
-=================================  ===========================  ===========================
+=================================  ============================  ============================
 Figure                             Second pass (signoff_second)  This pass (signoff_third)
-=================================  ===========================  ===========================
-Setup, slow corner                 -3.062 ns, 122 endpoints     +0.625 ns
-Hold, fast corner                  +0.038 ns                    -0.038 ns, 9 endpoints (func, bist)
-Hold, scan shift, fast             +0.046 ns                    -0.026 ns, 1 endpoint
-Slew misses, slow                  6 pins, worst 2.617 ns       2 pins, ``u_desc0`` ``A_ADDR[6]`` 0.664 ns against 0.595 ns
-Capacitance misses                 1 pin, 396 fF                none
-Port buffers                       passed                       7 scan inputs without a buffer
-Clock slew, typical                152.85 ps on 7 pins          608.52 ps on 13 pins
-Gate-level simulation              final netlist failed BIST    passed
-Cells placed, cell area            48,937, 705,121 um2          50,161, 716,984 um2
-Wire, vias                         3.29 m, 357,059              3.03 m, 324,259
-IR drop, power                     2.58 mV, 54.8 mW             3.37 mV, 55.1 mW
-=================================  ===========================  ===========================
+=================================  ============================  ============================
+Setup, slow corner                 -3.062 ns, 122 endpoints      +0.625 ns
+Hold, fast corner                  +0.038 ns                     -0.038 ns, 9 endpoints (func, bist)
+Hold, scan shift, fast             +0.046 ns                     -0.026 ns, 1 endpoint
+Slew misses, slow                  6 pins, worst 2.617 ns        2 pins, ``u_desc0`` ``A_ADDR[6]`` 0.664 ns against 0.595 ns
+Capacitance misses                 1 pin, 396 fF                 none
+Port buffers                       passed                        7 scan inputs without a buffer
+Clock slew, typical                152.85 ps on 7 pins           608.52 ps on 13 pins
+Gate-level simulation              final netlist failed BIST     passed
+Cells placed, cell area            48,937, 705,121 um2           50,161, 716,984 um2
+Wire, vias                         3.29 m, 357,059               3.03 m, 324,259
+IR drop, power                     2.58 mV, 54.8 mW              3.37 mV, 55.1 mW
+=================================  ============================  ============================
 
 DRC (0 markers), LVS, routing, antennas, the grid, equivalence, crossings, coverage (99.8% of lines, 99.6% of branches) and mutants (29 of 30, 19 of 20) passed.
 

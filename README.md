@@ -42,7 +42,7 @@ The project's own scripts ran in the same make on each revision's final database
 
 Open items and known weaknesses. Apart from release 1.1's, none of them is a miss of a target:
 
-- Two builds of release 1.0's scripts differed from the clock tree on, by a few picoseconds. The cause was the clock tree's split order, now fixed; a clean build of 63fab9b then matched release 1.0's at every stage (record "Repeatability of revision A's build"). Release 1.0.1's own build was made once, not twice.
+- Two builds of release 1.0's scripts differed from the clock tree on, by a few picoseconds. The cause was the clock tree's split order, now fixed; a clean build of 63fab9b then matched release 1.0's at every stage (record "Repeatability of revision A's build"). A second build of release 1.0.1 gave the same databases at every stage of both revisions (run `repeat_101`).
 - In B the quadratic targets of a few correlator gates that join logic on both sides of `u_asc0` fall over the macro, and legalization puts them up to 400 um apart. The ECO buffers those nets (B's setup went from -1.558 ns before it to +0.248 ns).
 - `make release` also runs the release 1.1 configurations, which are not built, so the release runs of release 1.0.1 ran by hand in the build's checkout (record "Release 1.0.1").
 - Release 1.1's ECO is not signed off on either revision. On A no database of the committed flow has passed the timing ECO stage, and with the clock wires kept the antenna stage on A's route ran past its limit of 90 minutes in both make runs (`eco1_a`, `eco1_keep_a`, record "Release 1.1 ECO"), so `make signoff` stops there. `eco_patch.py` chooses the patch on random patterns and proves each patched register input with yosys before placement; sign-off's comparison with the RTL passed on A's ECO netlist.
