@@ -374,7 +374,7 @@ Patch and netlist
 - The patched RTL is synthesized with the flow's own script and settings. Every one of its 4,374 registers keeps its release 1.0 name; the cell kind that synthesis appends to a register's name may differ and is ignored.
 - ``flow/eco_patch.py`` compares the patched netlist with each released database by function. Registers, macro pins and ports are matched by name, and every net gets its values over 4,096 random patterns of them, drawn bus by bus so that small, zero and full-scale values occur. 142 register inputs change (``x``, ``y``, ``z`` and ``step`` of both engines).
 - Where a register input differs from its old function only inside a cube of register bits (here ``step = 15``), the old cone stays and a multiplexer on that cube is put in front of the register. Its new input is the new cone copied as it stands inside the cube, where any old net that agrees there is used instead of a copy. Other changed inputs get their new cone copied, reusing every old net of the same function. Cells left without a load are removed.
-- The random patterns choose the patch, and yosys then proves every changed input of the patched netlist equal to the patched synthesis, with the registers, macro outputs and ports as free inputs. An input that the proof finds different gets its new cone copied whole, and a proof that ends without a verdict stops the stage. Sign-off's equivalence check then proves the final netlist against the patched RTL.
+- The random patterns choose the patch, and yosys then proves every changed input of the patched netlist equal to the patched synthesis, with the registers, macro outputs and ports as free inputs. An input that the proof finds different gets its new cone copied gate for gate, with old nets taken only at registers, macro outputs and ports, and a proof that ends without a verdict stops the stage. Sign-off's equivalence check then proves the final netlist against the patched RTL.
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~

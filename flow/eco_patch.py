@@ -516,7 +516,7 @@ def main():
 
     def build_patch(exact):
         # Cones of the changed inputs, reusing old nets of equal function
-        mapping = {}
+        plain_mapping = {}
         new_cells = []
         inverters = []
         prefix = args.prefix
@@ -531,7 +531,12 @@ def main():
             limit = new_sim.levels.get(net, 0) + DEPTH_ALLOWANCE
             return sorted(old_net for old_net in old_nets if old_sim.levels.get(old_net, 0) <= limit)
 
-        def map_net(net):
+        # An input that the proof found different is copied with old nets taken at registers, macros and
+        # ports only (strict), since an old net inside its cone agreed with the new one on the patterns alone.
+        strict_mapping = {}
+
+        def map_net(net, strict=False):
+            mapping = strict_mapping if strict else plain_mapping
             if net in mapping:
                 return mapping[net]
             key = new_sim.boundary_nets.get(net)
@@ -542,11 +547,11 @@ def main():
             constant = not value.any() or not (~value).any()
             driver = new_sim.drivers[net]
             master, pins = new.insts[driver[0]]
-            candidates = [] if constant and not master.startswith("sg13g2_tie") else shallow(old_candidates(value), net)
+            candidates = [] if strict or (constant and not master.startswith("sg13g2_tie")) else shallow(old_candidates(value), net)
             if candidates:
                 mapping[net] = candidates[0]
                 return mapping[net]
-            inverted = [] if constant else shallow(old_candidates(~value), net)
+            inverted = [] if strict or constant else shallow(old_candidates(~value), net)
             if inverted:
                 name = f"{prefix}_inv_{len(inverters)}"
                 out = f"{name}_net"
@@ -560,7 +565,7 @@ def main():
             cell = cells[master]
             for pin, pin_net in sorted(pins.items()):
                 if pin in cell["inputs"]:
-                    connections[pin] = map_net(pin_net)
+                    connections[pin] = map_net(pin_net, strict)
                 elif pin_net == net:
                     connections[pin] = out
                 else:
@@ -682,7 +687,7 @@ def main():
             old_net = old.insts[name][1][pin]
             cube = None if name in exact else cube_of(new_sim.values[net] ^ old_sim.values[old_net], name)
             if cube is None:
-                reconnections.append((name, pin, map_net(net)))
+                reconnections.append((name, pin, map_net(net, strict=name in exact)))
                 continue
             literals, region = cube
             data = map_in_region(net, literals, region)
@@ -724,11 +729,13 @@ def main():
 
         return new_cells, inverters, reconnections, removed, multiplexers
 
-    # The patch is chosen on one set of random patterns and checked on eight other sets, half of them uniform bits: the old database with the
-    # patch applied must give every changed register input the new netlist's function. An input that fails
-    # the check loses its multiplexer and gets its new cone copied whole, and a second failure stops here.
+    # The patch is chosen on one set of random patterns and checked on eight other sets, half of them uniform
+    # bits, and then by a proof: the old database with the patch applied must give every changed register
+    # input the new netlist's function. An input that fails loses its multiplexer and gets its new cone copied
+    # gate for gate, and a second failure of the same input stops here. The proof finds failures a few at a
+    # time, so four attempts are allowed.
     exact = set()
-    for attempt in range(3):
+    for attempt in range(4):
         new_cells, inverters, reconnections, removed, multiplexers = build_patch(exact)
         patched = Netlist(None)
         patched.ports = dict(old.ports)

@@ -290,7 +290,7 @@ In B's detailed route every iteration took 8 to 20 minutes with one or two threa
 Formal check of the patch
 -------------------------
 
-``eco_patch.py`` chose the patch on random patterns only, so the fault in ``x[23]`` and ``x[24]`` (section "Function") was found by sign-off after placement. The script now writes both netlists' cones of every changed register input into one miter, with the registers, macro outputs and input ports as shared free inputs, and yosys proves that no input differs (``sat -prove``, 30 minutes at most). An input that the proof finds different gets its new cone copied whole, and a proof that ends without a verdict stops the stage.
+``eco_patch.py`` chose the patch on random patterns only, so the fault in ``x[23]`` and ``x[24]`` (section "Function") was found by sign-off after placement. The script now writes both netlists' cones of every changed register input into one miter, with the registers, macro outputs and input ports as shared free inputs, and yosys proves that no input differs (``sat -prove``, 30 minutes at most). An input that the proof finds different gets its new cone copied gate for gate (below), and a proof that ends without a verdict stops the stage.
 
 On the release 1.0.1 databases of both revisions the script ran in 29 s (B) and 33 s (A), and wrote the same edits as before::
 
@@ -298,7 +298,15 @@ On the release 1.0.1 databases of both revisions the script ran in 29 s (B) and 
     check 1 on 32768 other patterns: 0 of 142 inputs differ
     formal check 1: 142 of 142 inputs proved equal
 
-Run with a bit of the register's own bus allowed as a cube literal again, which made the faulty patch, the proof found exactly the four inputs that sign-off had found (``x[23]`` and ``x[24]`` of both engines). The second attempt then copied their cones whole, and the random check found ``engine[0].x[23]`` still different, so the script stopped (``eco_patch: copied cones still differ``). The whole-cone copy reuses old nets whose values agree on the choosing patterns only, and here one of them did not agree on the checking patterns. The script stops in that case rather than passing the patch on, but that copy cannot repair such an input.
+Run with a bit of the register's own bus allowed as a cube literal again, which made the faulty patch, the proof found exactly the four inputs that sign-off had found (``x[23]`` and ``x[24]`` of both engines). The first version of the check then copied their cones whole, reusing old nets whose values agreed on the choosing patterns, and the random check found ``engine[0].x[23]`` still different, so the script stopped (``eco_patch: copied cones still differ``). An input that the proof rejects is now copied gate for gate, with old nets taken only at registers, macros and ports, and up to four attempts are allowed. On the same faulty run::
+
+    formal check 1: 138 of 142 inputs proved equal, differing: u_phase.engine\[0\].x\[23\]$_DFF_P_/D ...
+    formal check 2: 142 of 142 inputs proved equal
+    new cells: 2980, new inverters: 43, cells removed: 31
+
+The four copied cones hold the whole iteration adders, so the patch grew from 1,399 to 2,980 cells. The committed patch passes the proof on its first attempt and is unchanged.
+
+A trial patch, not committed, moved the shift count into the load cycle and kept it in ``z[4:0]`` until step 15, to take the count's 12 levels off the new cycle's path (B's worst path on the placement estimate runs through the count, its fanout trees and the shifter, 34 cells). Its RTL passed the bench (15 of 15 items, the ``weak`` case included). The script found no cube for most bits of ``z``, the random check rejected one of its cones and the proof nine more, and the strict copies brought it to 2,337 cells and 653 taps, which copy the source multiplexer and the fold into the window. On B's release 1.0.1 database the placement estimate was -8.988 ns against -3.447 ns, with a chain of 30 repair buffers on the copied load path, so the trial was dropped.
 
 What is open
 ------------
