@@ -285,8 +285,9 @@ Then make stopped it (``stage edit stopped at its time limit of 240 minutes``), 
 On A, the 43 of global-route overflow with the clock wires kept lay in gcells at V1's mouth, where the antenna stage later left its last shorts. A global route alone of ``eco1_keep_a``'s placed database with B's smaller reserves (0.15, 0.1, 0 and 0 on Metal2 to Metal5; run ``eco1_adjgr_a``, 4 threads) overflowed by 0 at 477,426 gcell tracks of demand, with -29.120 ns of setup on its estimate. The edit stage then ran by its scripts with those reserves (run ``eco1_adj_a``, 6 threads, ``ECO_ROUTE_ADJUST`` set, outside make) and its detailed route went::
 
     37,745  15,084  13,052  3,537  2,225  1,321  983  604  483  407  254  68  63  63  33  31  24  24  17  17  14  14
+    7 (five times)  5  5  4 (six times)  2 (seven times)
 
-The default reserves had routed the same placement from 27,401 to 0 in 10 iterations (``eco1_keep_a``), so the smaller reserves remove the global route's overflow but leave the detailed route more to mend.
+and the stage stopped at its time limit of 240 minutes after 42 iterations, with no database written. The 25th iteration's 7 violations lay at x 490 to 510 um, y 927 to 937 um, under the south edge of ``u_corr1_0`` at the window's corner: shorts on Metal2 between two nets of release 1.0, a short and a spacing with ``VSS`` on Metal4, and one short on Metal5 with a net of the patch. The default reserves had routed the same placement from 27,401 to 0 in 10 iterations (``eco1_keep_a``), so the smaller reserves remove the global route's overflow but leave the detailed route a corner that it does not clear.
 
 Revision B's patched netlist
 ----------------------------
@@ -329,6 +330,7 @@ What is open
 - Neither revision's ECO database of the committed flow has passed the timing ECO stage, and ``make signoff`` with the ECO has not run. ``bistre_mcc_eco1`` ran once, on A's best routed database finished without the timing ECO, and its misses stand in ``signoff/pending``.
 - A's patch has no room near the estimator. One window in V1's passage to ch3 detours 153 nets (-17.233 ns on the extraction), two windows split by distance put the shifter's nets between them (-23.871 ns on the global route's estimate), one engine in each window crosses both ends of V1 (4,503 of overflow), and repair on the global route does not carry over to the next route. What is left to try is room next to the estimator, or a smaller patch. The patch's 1,801 cells take 17,819 um2, and the west part of the channel has no free row area left in 40 um bins (the estimator's own 360 by 240 um, 96% full), so making that room would move about as many cells of release 1.0 as the patch has, beyond the ECO's goal of 956 moved or removed.
 - The stage now keeps the clock nets' wires. On A that gives 43 of global-route overflow at the east edge of ``u_corr1_0``, and A's antenna stage then runs past its limit of 90 minutes, twice now (``eco1_a``, ``eco1_keep_a``), so ``make signoff`` stops there.
+- A's edit stage with B's reserves stopped at its limit of 240 minutes with 2 violations at the window's corner (``eco1_adj_a``), so the committed reserves stay.
 - B's edit stage with the clock wires kept does not finish within its limit of 240 minutes: its detailed route stood at 132 violations after 15 iterations, nearly all on Metal2 in the estimator's rows, where 501 cells of the patch sit at their targets (``eco1_keep2_b``). No B database of the ECO has been routed.
 - The patch's new cycle is deep. B's worst path on the placement estimate runs through 34 cells: the sign-bit count, the fanout trees of the shift amount and the shifter. Moving the count into the load cycle made the patch larger and slower (trial above).
 

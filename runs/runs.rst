@@ -87,7 +87,7 @@ repeat_101        0d2de9e  timing ECO    +0.824     0.00       +0.027 (fast)  0 
 eco1_gatesim_b    b621a10  gate-level    not timed  not timed  not timed      n/a       n/a         24 of 24 on B's patch
 eco1_keep2_b      850ee82  ECO 1 edit    -3.447     not kept   not run        0         132 limit   stage time limit, 15 iter.
 eco1_adjgr_a      850ee82  ECO 1 groute  -29.120    -1,141.28  not run        0         not run     B's reserves on A
-eco1_adj_a        850ee82  ECO 1 edit    -0.974     not kept   not run        0         14 running  B's reserves on A
+eco1_adj_a        850ee82  ECO 1 edit    -0.974     not kept   not run        0         2 limit     B's reserves on A
 eco1_try_b        ec400a9  ECO 1 place   -8.988     not kept   not run        not run   not run     trial: shift in load cycle
 ================  =======  ============  =========  =========  =============  ========  ==========  ==========================
 
