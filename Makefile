@@ -262,7 +262,7 @@ $(1)/final.gds: $(1)/final.stamp
 	mv $(1)/final.part.gds $$@
 endef
 
-$(eval $(call functional_eco_revision,$(ECO1_A),$(BUILD),))
+$(eval $(call functional_eco_revision,$(ECO1_A),$(BUILD),flow/eco1_a.tcl))
 $(eval $(call functional_eco_revision,$(ECO1_B),$(B_BUILD),flow/eco1_b.tcl))
 endif
 

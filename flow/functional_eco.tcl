@@ -251,9 +251,10 @@ foreach inst $new_cells {
 # WINDOW
 # A new cell that drives an old cell (the multiplexer in front of a register, say) stays at its target. The
 # others keep their relative places but are moved together into the nearest window of rows with room for
-# them, so that the patch's own nets stay short. Legalized one by one into the channel's gaps, a patch of
-# 1,800 gates spread over 200 um, and its gates, each on tens of microns of wire, came out 7 ns short at the
-# slow corner after repair.
+# them, so that the patch's own nets stay short. Legalized one by one into the channel's gaps, the first
+# version of the patch spread over 200 um and came out 7 ns short at the slow corner after repair. The present
+# patch, legalized that way on A, read -5.432 ns on the placement estimate and -9.539 ns on the global route,
+# against -0.974 and -27.658 ns in A's window in V1, whose wires to the estimator go around the column.
 set anchored [dict create]
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
@@ -449,6 +450,12 @@ proc group_of {name} {
     return -1
 }
 
+# Two placements go without a window: centre packs the patch in a square around its targets' centre, and
+# targets legalizes each clustered cell from its own target without the global placer (below).
+set region_mode [expr {[info exists ::env(ECO_REGION)] ? $::env(ECO_REGION) : "window"}]
+if {$region_mode in {centre targets}} {
+    set window_count 0
+}
 set windows {}
 build_table
 for {set w 0} {$w < $window_count} {incr w} {
@@ -488,6 +495,9 @@ for {set w 0} {$w < $window_count} {incr w} {
     build_table
 }
 lassign [lindex $windows 0] window_x window_y window_span
+if {$region_mode in {centre targets}} {
+    puts "$prefix: [dict size $anchored] new cells at their targets, [dict size $clustered] placed around theirs"
+}
 foreach window $windows {
     lassign $window x y span
     puts [format "$prefix: [dict size $anchored] new cells at their targets, [dict size $clustered] shared by %d windows; a window of %.0f um at (%.0f, %.0f) um, %.0f um from their centre" \
@@ -505,7 +515,7 @@ foreach inst $new_cells {
         lassign [lindex $windows [group_of $name]] wx wy span
         set x [expr {$wx + $span / 2}]
         set y [expr {$wy + $span / 2}]
-    } elseif {[dict exists $clustered $name]} {
+    } elseif {[dict exists $clustered $name] && [llength $windows]} {
         lassign [dict get $targets $name] tx ty
         set best {}
         foreach window $windows {
@@ -525,7 +535,6 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 set region [odb::dbRegion_create $block ${prefix}_window]
-set region_mode [expr {[info exists ::env(ECO_REGION)] ? $::env(ECO_REGION) : "window"}]
 if {$region_mode eq "bins"} {
     # The region is made of the bins nearest the patch's centre that are at least 60% free, taken in order of
     # distance until their free area holds the patch at the same share. Each clustered cell starts at the
@@ -587,6 +596,20 @@ if {$region_mode eq "bins"} {
         }
         [$block findInst $name] setLocation [expr {round([lindex $best 1])}] [expr {round([lindex $best 2])}]
     }
+} elseif {$region_mode eq "centre"} {
+    # On B the global placer reads no fixed cell inside a region (GPL-0017 gave a fixed area of 0 in the
+    # windows, which lie mostly over macros), so it packs the patch at its density in a square around the
+    # targets' centre, and the legalization then puts each cell into the nearest gap of the rows around it.
+    # On A the same square read 83,526 um2 of fixed area in 33,867 and the placer diverged (GPL-0305).
+    set gpl_density [expr {[info exists ::env(ECO_GPL_DENSITY)] ? $::env(ECO_GPL_DENSITY) : 0.35}]
+    set half [expr {round(sqrt($new_area / $gpl_density) / 2)}]
+    set x1 [expr {max([$core xMin], round($centre_x) - $half)}]
+    set y1 [expr {max([$core yMin], round($centre_y) - $half)}]
+    set x2 [expr {min([$core xMax], round($centre_x) + $half)}]
+    set y2 [expr {min([$core yMax], round($centre_y) + $half)}]
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    puts [format "$prefix: region of %.0f by %.0f um around (%.0f, %.0f) um" [expr {($x2 - $x1) / double($dbu)}] \
+        [expr {($y2 - $y1) / double($dbu)}] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]
 } elseif {[llength $group_patterns] == 0} {
     foreach window $windows {
         lassign $window x y span
@@ -608,13 +631,17 @@ if {[llength $group_patterns]} {
         lappend groups [odb::dbGroup_create $region ${prefix}_window_$w]
         incr w
     }
+} elseif {$region_mode eq "targets"} {
+    odb::dbRegion_destroy $region
 } else {
     $region setRegionType INCLUSIVE
     lappend regions $region
     lappend groups [odb::dbGroup_create $region ${prefix}_window]
 }
-dict for {name point} $clustered {
-    [lindex $groups [expr {max(0, [group_of $name])}]] addInst [$block findInst $name]
+if {[llength $groups]} {
+    dict for {name point} $clustered {
+        [lindex $groups [expr {max(0, [group_of $name])}]] addInst [$block findInst $name]
+    }
 }
 
 set locked {}
@@ -637,12 +664,16 @@ dict for {name flag} $anchored {
 # of the window beside the central channel, and the global route overflowed by 13,156 there with the flow's reserves; at
 # 0.5 by 3,510 and at 0.4 by 3,001. With the ECO's reserves below, 0.5, 0.4, 0.35 and 0.3 overflowed by 142,
 # 82, 50 and 78, and setup on the placement estimate was -1.831, -1.385, -0.729 and -1.114 ns.
-global_placement -skip_initial_place -density [expr {[info exists ::env(ECO_GPL_DENSITY)] ? $::env(ECO_GPL_DENSITY) : 0.35}] -skip_io
+if {$region_mode ne "targets"} {
+    global_placement -skip_initial_place -density [expr {[info exists ::env(ECO_GPL_DENSITY)] ? $::env(ECO_GPL_DENSITY) : 0.35}] -skip_io
+}
 foreach inst $anchored_fixed {
     $inst setPlacementStatus PLACED
 }
-dict for {name point} $clustered {
-    [lindex $groups [expr {max(0, [group_of $name])}]] removeInst [$block findInst $name]
+if {[llength $groups]} {
+    dict for {name point} $clustered {
+        [lindex $groups [expr {max(0, [group_of $name])}]] removeInst [$block findInst $name]
+    }
 }
 foreach group $groups region $regions {
     odb::dbGroup_destroy $group
@@ -669,9 +700,14 @@ dict for {name place} $start {
     }
 }
 set channel [open $reports/functional.placement.rpt w]
-puts $channel [format "%d cells added, %d removed, %d moved; %d clustered in a window of %.0f um at (%.0f, %.0f) um" \
-    [llength $new_cells] $removed $moved [dict size $clustered] [expr {$window_span / double($dbu)}] \
-    [expr {$window_x / double($dbu)}] [expr {$window_y / double($dbu)}]]
+if {[llength $windows]} {
+    puts $channel [format "%d cells added, %d removed, %d moved; %d clustered in a window of %.0f um at (%.0f, %.0f) um" \
+        [llength $new_cells] $removed $moved [dict size $clustered] [expr {$window_span / double($dbu)}] \
+        [expr {$window_x / double($dbu)}] [expr {$window_y / double($dbu)}]]
+} else {
+    puts $channel [format "%d cells added, %d removed, %d moved; %d placed around their targets without a window" \
+        [llength $new_cells] $removed $moved [dict size $clustered]]
+}
 close $channel
 puts [format "$prefix: %d cells removed, %d moved" $removed $moved]
 

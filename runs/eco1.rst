@@ -324,6 +324,42 @@ The four copied cones hold the whole iteration adders, so the patch grew from 1,
 
 A trial patch, not committed, moved the shift count into the load cycle and kept it in ``z[4:0]`` until step 15, to take the count's 12 levels off the new cycle's path (B's worst path on the placement estimate runs through the count, its fanout trees and the shifter, 34 cells). Its RTL passed the bench (15 of 15 items, the ``weak`` case included). The script found no cube for most bits of ``z``, the random check rejected one of its cones and the proof nine more, and the strict copies brought it to 2,337 cells and 653 taps, which copy the source multiplexer and the fold into the window. On B's release 1.0.1 database the placement estimate was -8.988 ns against -3.447 ns, with a chain of 30 repair buffers on the copied load path, so the trial was dropped.
 
+The windows' cells, and a placement at the targets
+---------------------------------------------------
+
+A's routed edit database with the clock wires kept (``eco1_keep_a``) was extracted as the timing ECO stage extracts it, outside make, before any repair (run ``eco1_keepsta_a``)::
+
+    before   setup slow -25.102  tns slow -1108.578  setup fast  -1.457  hold slow   0.060  hold fast   0.013  slew 436  capacitance 89
+
+Hold is met now that the clock wires stay, but setup is 8 ns worse than on ``eco1_clock_a``'s route, for the detours of the window's nets through V1.
+
+We then counted where the window's cells ended up in the placed databases of ``eco1_keep_a`` and ``eco1_keep2_b``. On A, 983 of the patch's 1,302 gates and inverters lie inside the window and 319 outside it, 98 of them in the channel's top rows and 92 in ch3. On B, 7 lie inside the two windows and 1,295 outside, spread over the channel's west part (x 100 to 600 um, y 500 to 1,000 um). The global placer's log shows why::
+
+    [INFO GPL-0014] Region name: eco1_window.
+    [INFO GPL-0015] Region area:                472000.000 um^2
+    [INFO GPL-0017] Fixed instances area:            0.000 um^2
+
+The windows lie mostly over macros, but the placer counts no fixed area inside a region, so it spreads the patch over the whole square, and the legalizer then takes each cell to the nearest free sites, which on B are the central channel's rows 40 um away. B's figures (-3.447 ns on the placement estimate, 0 of overflow, and a detailed route that stalls in the estimator's rows) therefore belong to a patch packed into those rows, not to the windows. The violations of ``eco1_keep2_b``'s 15th iteration lie in three spots, at (380, 600 to 640), (440 to 460, 940 to 960) and (300 to 340, 840 to 880) um, each 20 um bin there holding 5 to 13 cells of the patch.
+
+Without the windows' detour, the patch must sit in the channel's gaps near the estimator. The stage got three more ways to place the clustered cells (``ECO_REGION``), tried from the release 1.0.1 databases by the stage's scripts outside make:
+
+===============================================================  =======  =============================================================
+Placement of the clustered cells                                 Rev.     Result
+===============================================================  =======  =============================================================
+Global placer without a region, density 0.6, padding 1           A        DPL-0036, 20 cells of the patch found no place
+Global placer without a region, density 0.9                      A        GPL-0305 (diverged)
+Global placer without a region, density 0.7, padding 1           B        repair ended at -21.107 ns with 2,210 buffers; DPL-0036
+Global placer in a 184 um square around the targets' centre      A        GPL-0305: the region's fixed area read 83,526 um2 in 33,867
+As above                                                         B        -5.162 ns on the placement estimate, overflow 0
+Each cell legalized from its target, without the global placer  A        -5.432 ns on the placement estimate, overflow 0
+As above                                                         B        -7.617 ns on the placement estimate, overflow 0
+As above, one free site on each side of every new cell           A, B     DPL-0036 after repair, 31 and 19 cells found no place
+===============================================================  =======  =============================================================
+
+Padding (one free site on each side of a new cell, so that the router has room for pin access where B had stalled) left too little room for repair's buffers and resized cells, on both revisions, and was dropped. A's square region held 45 of the placer's dummy cells, which stand for blocked sites, and the same square on B held none; we did not find why.
+
+A global route alone of A's placement at the targets (run ``eco1_gr_targets_a``, the ECO's reserves, 3 threads) needed 423,603 gcell tracks, against 496,777 for the window's placement and 376,544 for release 1.0.1 without the patch, and its estimate read -9.539 ns (TNS -711.8) against -27.658 ns for the window's. The patch still costs 4 ns between the placement estimate and the global route, but its nets no longer go around V1.
+
 What is open
 ------------
 
