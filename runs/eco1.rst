@@ -343,18 +343,18 @@ The windows lie mostly over macros, but the placer counts no fixed area inside a
 
 Without the windows' detour, the patch must sit in the channel's gaps near the estimator. The stage got three more ways to place the clustered cells (``ECO_REGION``), tried from the release 1.0.1 databases by the stage's scripts outside make:
 
-===============================================================  =======  =============================================================
-Placement of the clustered cells                                 Rev.     Result
-===============================================================  =======  =============================================================
-Global placer without a region, density 0.6, padding 1           A        DPL-0036, 20 cells of the patch found no place
-Global placer without a region, density 0.9                      A        GPL-0305 (diverged)
-Global placer without a region, density 0.7, padding 1           B        repair ended at -21.107 ns with 2,210 buffers; DPL-0036
-Global placer in a 184 um square around the targets' centre      A        GPL-0305: the region's fixed area read 83,526 um2 in 33,867
-As above                                                         B        -5.162 ns on the placement estimate, overflow 0
-Each cell legalized from its target, without the global placer  A        -5.432 ns on the placement estimate, overflow 0
-As above                                                         B        -7.617 ns on the placement estimate, overflow 0
-As above, one free site on each side of every new cell           A, B     DPL-0036 after repair, 31 and 19 cells found no place
-===============================================================  =======  =============================================================
+================================================================  ======  =============================================================
+Placement of the clustered cells                                  Rev.    Result
+================================================================  ======  =============================================================
+Global placer without a region, density 0.6, padding 1            A       DPL-0036, 20 cells of the patch found no place
+Global placer without a region, density 0.9                       A       GPL-0305 (diverged)
+Global placer without a region, density 0.7, padding 1            B       repair ended at -21.107 ns with 2,210 buffers; DPL-0036
+Global placer in a 184 um square around the targets' centre       A       GPL-0305: the region's fixed area read 83,526 um2 in 33,867
+As above                                                          B       -5.162 ns on the placement estimate, overflow 0
+Each cell legalized from its target, without the global placer    A       -5.432 ns on the placement estimate, overflow 0
+As above                                                          B       -7.617 ns on the placement estimate, overflow 0
+As above, one free site on each side of every new cell            A, B    DPL-0036 after repair, 31 and 19 cells found no place
+================================================================  ======  =============================================================
 
 Padding (one free site on each side of a new cell, so that the router has room for pin access where B had stalled) left too little room for repair's buffers and resized cells, on both revisions, and was dropped. A's square region held 45 of the placer's dummy cells, which stand for blocked sites, and the same square on B held none; we did not find why.
 
