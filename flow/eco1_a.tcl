@@ -2,10 +2,11 @@
 # in the environment stands).
 # A's window lies in V1, the only passage from the central channel to ch3 below Metal5, and the global route
 # sent the patch's nets and the correlator's links around the column: -27.658 ns on the global route's
-# estimate. Legalized from their targets in the channel's gaps, the patch's cells read -9.539 ns there, with
-# 423,603 gcell tracks of demand against 496,777 (record "Release 1.1 ECO").
+# estimate. In the channel's gaps the patch reads -9.539 ns there, legalized from the cells' own targets,
+# and -9.398 ns shared out among bins below 92% of their row area first. Its detailed route started from
+# 30,691 and 14,734 violations that way, against 33,021 and 17,327 (record "Release 1.1 ECO").
 foreach {name value} {
-    ECO_REGION targets
+    ECO_REGION spread
 } {
     if {![info exists ::env($name)]} {
         set ::env($name) $value

@@ -297,6 +297,7 @@ foreach row [$block getRows] {
         set free($i,$j) [expr {$free($i,$j) + double($overlap) * [$box dy]}]
     }
 }
+array set row_area [array get free]
 # The patch may take this share of the window's free area.
 set window_fill [expr {[info exists ::env(ECO_WINDOW_FILL)] ? $::env(ECO_WINDOW_FILL) : 0.25}]
 set new_area 0.0
@@ -450,10 +451,11 @@ proc group_of {name} {
     return -1
 }
 
-# Two placements go without a window: centre packs the patch in a square around its targets' centre, and
-# targets legalizes each clustered cell from its own target without the global placer (below).
+# Three placements go without a window: centre packs the patch in a square around its targets' centre,
+# targets legalizes each clustered cell from its own target without the global placer, and spread first
+# shares the clustered cells out among the bins near their targets that have room (below).
 set region_mode [expr {[info exists ::env(ECO_REGION)] ? $::env(ECO_REGION) : "window"}]
-if {$region_mode in {centre targets}} {
+if {$region_mode in {centre targets spread}} {
     set window_count 0
 }
 set windows {}
@@ -495,7 +497,7 @@ for {set w 0} {$w < $window_count} {incr w} {
     build_table
 }
 lassign [lindex $windows 0] window_x window_y window_span
-if {$region_mode in {centre targets}} {
+if {$region_mode in {centre targets spread}} {
     puts "$prefix: [dict size $anchored] new cells at their targets, [dict size $clustered] placed around theirs"
 }
 foreach window $windows {
@@ -533,6 +535,67 @@ foreach inst $new_cells {
     }
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
+}
+
+# SPREAD
+# Legalized straight from their targets, A's clustered cells filled every gap around the estimator, and the
+# detailed route stood at 6,775 violations after 6 iterations, 4,562 of them on Metal2 in that block. So each
+# clustered cell, the nearest to the patch's centre first, takes the nearest 20 um bin whose cells stay within
+# ECO_BIN_CAP of its row area with it, the taps and multiplexers counted, and is legalized from there.
+if {$region_mode eq "spread"} {
+    set bin_cap [expr {[info exists ::env(ECO_BIN_CAP)] ? $::env(ECO_BIN_CAP) : 0.92}]
+    for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $rows} {incr j} {
+            set room($i,$j) [expr {$free($i,$j) - (1.0 - $bin_cap) * $row_area($i,$j)}]
+        }
+    }
+    dict for {name flag} $anchored {
+        lassign [dict get $targets $name] x y
+        set i [expr {int(($x - $core_x) / $bin_size)}]
+        set j [expr {int(($y - $core_y) / $bin_size)}]
+        if {[info exists room($i,$j)]} {
+            set master [[$block findInst $name] getMaster]
+            set room($i,$j) [expr {$room($i,$j) - double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    set order {}
+    dict for {name point} $clustered {
+        lassign $point x y
+        lappend order [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $name]
+    }
+    set farthest 0
+    set reach [expr {max($columns, $rows)}]
+    foreach entry [lsort -real -index 0 $order] {
+        set inst [$block findInst [lindex $entry 1]]
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        lassign [dict get $targets [$inst getName]] x y
+        set target_i [expr {int(($x - $core_x) / $bin_size)}]
+        set target_j [expr {int(($y - $core_y) / $bin_size)}]
+        set found {}
+        for {set r 0} {$r < $reach && $found eq {}} {incr r} {
+            for {set di -$r} {$di <= $r && $found eq {}} {incr di} {
+                set dj [expr {$r - abs($di)}]
+                foreach sj [lsort -unique -integer [list $dj [expr {-$dj}]]] {
+                    set i [expr {$target_i + $di}]
+                    set j [expr {$target_j + $sj}]
+                    if {[info exists room($i,$j)] && $room($i,$j) >= $area} {
+                        set found [list $i $j]
+                        break
+                    }
+                }
+            }
+        }
+        if {$found eq {}} {
+            error "no bin has room for [$inst getName]"
+        }
+        lassign $found i j
+        set room($i,$j) [expr {$room($i,$j) - $area}]
+        $inst setLocation [expr {round($core_x + ($i + 0.5) * $bin_size)}] [expr {round($core_y + ($j + 0.5) * $bin_size)}]
+        set farthest [expr {max($farthest, abs($i - $target_i) + abs($j - $target_j))}]
+    }
+    puts [format "$prefix: clustered cells shared out among bins below %.0f%% of their row area, the farthest %d um from its target" \
+        [expr {$bin_cap * 100}] [expr {$farthest * 20}]]
 }
 set region [odb::dbRegion_create $block ${prefix}_window]
 if {$region_mode eq "bins"} {
@@ -631,7 +694,7 @@ if {[llength $group_patterns]} {
         lappend groups [odb::dbGroup_create $region ${prefix}_window_$w]
         incr w
     }
-} elseif {$region_mode eq "targets"} {
+} elseif {$region_mode in {targets spread}} {
     odb::dbRegion_destroy $region
 } else {
     $region setRegionType INCLUSIVE
@@ -664,7 +727,7 @@ dict for {name flag} $anchored {
 # of the window beside the central channel, and the global route overflowed by 13,156 there with the flow's reserves; at
 # 0.5 by 3,510 and at 0.4 by 3,001. With the ECO's reserves below, 0.5, 0.4, 0.35 and 0.3 overflowed by 142,
 # 82, 50 and 78, and setup on the placement estimate was -1.831, -1.385, -0.729 and -1.114 ns.
-if {$region_mode ne "targets"} {
+if {$region_mode ni {targets spread}} {
     global_placement -skip_initial_place -density [expr {[info exists ::env(ECO_GPL_DENSITY)] ? $::env(ECO_GPL_DENSITY) : 0.35}] -skip_io
 }
 foreach inst $anchored_fixed {
