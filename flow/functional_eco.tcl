@@ -298,6 +298,16 @@ foreach row [$block getRows] {
     }
 }
 array set row_area [array get free]
+array set pins {}
+proc signal_pins {master} {
+    set count 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            incr count
+        }
+    }
+    return $count
+}
 # The patch may take this share of the window's free area.
 set window_fill [expr {[info exists ::env(ECO_WINDOW_FILL)] ? $::env(ECO_WINDOW_FILL) : 0.25}]
 set new_area 0.0
@@ -316,6 +326,7 @@ foreach inst [$block getInsts] {
     set j [expr {(([$box yMin] + [$box yMax]) / 2 - $core_y) / $bin_size}]
     if {[info exists free($i,$j)]} {
         set free($i,$j) [expr {$free($i,$j) - $area}]
+        set pins($i,$j) [expr {([info exists pins($i,$j)] ? $pins($i,$j) : 0) + [signal_pins $master]}]
     }
 }
 
@@ -542,11 +553,17 @@ foreach inst $new_cells {
 # detailed route stood at 6,775 violations after 6 iterations, 4,562 of them on Metal2 in that block. So each
 # clustered cell, the nearest to the patch's centre first, takes the nearest 20 um bin whose cells stay within
 # ECO_BIN_CAP of its row area with it, the taps and multiplexers counted, and is legalized from there.
+# Shared out by area alone, the patch's small gates still raised 26 bins of A above 0.325 signal pins per um2,
+# the densest bin of release 1.0, which routes clean, and up to 0.42, where the route stalled. So a bin also
+# keeps its signal pins within ECO_PIN_CAP per um2 of its row area.
 if {$region_mode eq "spread"} {
     set bin_cap [expr {[info exists ::env(ECO_BIN_CAP)] ? $::env(ECO_BIN_CAP) : 0.92}]
+    set pin_cap [expr {[info exists ::env(ECO_PIN_CAP)] ? $::env(ECO_PIN_CAP) : 1e9}]
     for {set i 0} {$i < $columns} {incr i} {
         for {set j 0} {$j < $rows} {incr j} {
             set room($i,$j) [expr {$free($i,$j) - (1.0 - $bin_cap) * $row_area($i,$j)}]
+            set pin_room($i,$j) [expr {$pin_cap * $row_area($i,$j) / $dbu / $dbu
+                - ([info exists pins($i,$j)] ? $pins($i,$j) : 0)}]
         }
     }
     dict for {name flag} $anchored {
@@ -556,6 +573,7 @@ if {$region_mode eq "spread"} {
         if {[info exists room($i,$j)]} {
             set master [[$block findInst $name] getMaster]
             set room($i,$j) [expr {$room($i,$j) - double([$master getWidth]) * [$master getHeight]}]
+            set pin_room($i,$j) [expr {$pin_room($i,$j) - [signal_pins $master]}]
         }
     }
     set order {}
@@ -569,6 +587,7 @@ if {$region_mode eq "spread"} {
         set inst [$block findInst [lindex $entry 1]]
         set master [$inst getMaster]
         set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set cell_pins [signal_pins $master]
         lassign [dict get $targets [$inst getName]] x y
         set target_i [expr {int(($x - $core_x) / $bin_size)}]
         set target_j [expr {int(($y - $core_y) / $bin_size)}]
@@ -579,7 +598,7 @@ if {$region_mode eq "spread"} {
                 foreach sj [lsort -unique -integer [list $dj [expr {-$dj}]]] {
                     set i [expr {$target_i + $di}]
                     set j [expr {$target_j + $sj}]
-                    if {[info exists room($i,$j)] && $room($i,$j) >= $area} {
+                    if {[info exists room($i,$j)] && $room($i,$j) >= $area && $pin_room($i,$j) >= $cell_pins} {
                         set found [list $i $j]
                         break
                     }
@@ -591,11 +610,12 @@ if {$region_mode eq "spread"} {
         }
         lassign $found i j
         set room($i,$j) [expr {$room($i,$j) - $area}]
+        set pin_room($i,$j) [expr {$pin_room($i,$j) - $cell_pins}]
         $inst setLocation [expr {round($core_x + ($i + 0.5) * $bin_size)}] [expr {round($core_y + ($j + 0.5) * $bin_size)}]
         set farthest [expr {max($farthest, abs($i - $target_i) + abs($j - $target_j))}]
     }
-    puts [format "$prefix: clustered cells shared out among bins below %.0f%% of their row area, the farthest %d um from its target" \
-        [expr {$bin_cap * 100}] [expr {$farthest * 20}]]
+    puts [format "$prefix: clustered cells shared out among bins below %.0f%% of their row area and %.3f signal pins per um2, the farthest %d um from its target" \
+        [expr {$bin_cap * 100}] $pin_cap [expr {$farthest * 20}]]
 }
 set region [odb::dbRegion_create $block ${prefix}_window]
 if {$region_mode eq "bins"} {
