@@ -250,7 +250,7 @@ $(1)/eco.stamp: $(1)/route.odb FORCE
 	$$(call stamp,$$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/clock_rules.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
 
 $(1)/eco.odb: $(1)/eco.stamp
-	BUILD=$(1) $$(call limit,eco) $(OPENROAD) -log $(1)/logs/eco.log flow/eco.tcl
+	BUILD=$(1) RELEASE_DB=$(2)/final.odb $$(call limit,eco) $(OPENROAD) -log $(1)/logs/eco.log flow/eco.tcl
 
 $(1)/final.stamp: $(1)/eco.odb FORCE
 	$$(call stamp,$$< $(FLOW_FILES) $(SDC_FILES) flow/final.tcl flow/extract.tcl flow/stream.py)

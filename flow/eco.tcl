@@ -147,11 +147,75 @@ proc clock_leaves {} {
     return $added
 }
 
+# RELEASE CELLS
+# On a functional ECO's database (RELEASE_DB names the release that it started from) the release's cells
+# count against the ECO's goal of moved cells, so they never make room for a change.
+set release_cells [dict create]
+if {[info exists ::env(RELEASE_DB)]} {
+    set release [odb::dbDatabase_create]
+    odb::read_db $release $::env(RELEASE_DB)
+    foreach inst [[[$release getChip] getBlock] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+        dict set release_cells [$inst getName] [$master getName]
+    }
+    odb::dbDatabase_destroy $release
+    puts "release cells: [dict size $release_cells] from $::env(RELEASE_DB)"
+
+    # The functional ECO's edit stage routes with smaller reserves than the flow's, so its routed database
+    # is routed again with the same ones.
+    set route_adjustments [expr {[info exists ::env(ECO_ROUTE_ADJUST)] ? $::env(ECO_ROUTE_ADJUST)
+        : {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.05}}]
+}
+
+# A release cell that repair sized up keeps its new size only where it fits between its row neighbours of the
+# round's start, and gets its release size back otherwise.
+proc row_gaps {before} {
+    global block
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]] || ![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    set gaps [dict create]
+    dict for {y cells} $rows {
+        set cells [lsort -integer -index 0 $cells]
+        for {set index 0} {$index < [llength $cells]} {incr index} {
+            set left [expr {$index > 0 ? [lindex $cells $index-1 1] : -1}]
+            set right [expr {$index + 1 < [llength $cells] ? [lindex $cells $index+1 0] : -1}]
+            dict set gaps [lindex $cells $index 2] [list $left $right]
+        }
+    }
+    return $gaps
+}
+
+proc restore_release_sizes {before} {
+    global block release_cells
+    set gaps [row_gaps $before]
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $release_cells $name] || ![dict exists $before $name]} continue
+        set old [lindex [dict get $before $name] 0]
+        if {$old eq [[$inst getMaster] getName]} continue
+        lassign [dict get $gaps $name] left right
+        set box [$inst getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        if {$left >= 0 && $right >= 0 && $right - $left >= $width} continue
+        if {$left < 0 && $right >= 0 && $right - [$box xMin] >= $width} continue
+        if {$right < 0} continue
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        incr restored
+    }
+    return $restored
+}
+
 # LEGALIZATION
 # Unchanged cells are locked while the new and resized ones are legalized, except within a few microns of a
 # changed cell, because a resized cell among locked neighbours was otherwise carried hundreds of microns off.
 proc legalize_changes {before reach} {
-    global block dbu
+    global block dbu release_cells
     set margin [expr {round($reach * $dbu)}]
     set changed {}
     foreach inst [$block getInsts] {
@@ -166,6 +230,11 @@ proc legalize_changes {before reach} {
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before [$inst getName]]} continue
         if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+        if {[dict exists $release_cells [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+            continue
+        }
         set box [$inst getBBox]
         set near 0
         foreach zone $changed {
@@ -391,6 +460,9 @@ proc repair_round {round} {
     repair_timing -setup -setup_margin $eco_setup_margin -max_passes 100 -skip_buffer_removal
     puts "eco round $round: [remove_buffer_chains] chained buffers removed"
     repair_timing -hold -hold_margin $eco_hold_margin
+    if {[dict size $::release_cells] > 0} {
+        puts "eco round $round: [restore_release_sizes $before] release cells sized back for want of room"
+    }
 
     lassign [legalize_changes $before 5.0] changed moved farthest
     puts [format "eco round %d: %d cells new or resized, %d cells moved, farthest %.1f um" $round $changed $moved $farthest]
@@ -418,6 +490,26 @@ proc repair_round {round} {
     global_route -end_incremental -allow_congestion
     puts "eco round $round: [return_diode_wires $held $touched] of [dict size $held] diode nets keep their wires"
     global_connect
+
+    # A functional ECO's first round changes too many nets for the incremental route. On B it rerouted 1,536
+    # nets among the kept wires, which the global router reads as blockages of their whole gcells; it ended
+    # congested, and the detailed route stood at 11,355 violations after four iterations, 7,731 of them
+    # shorts on Metal4 that no iteration removed. So every signal wire goes, as in the edit stage, whose
+    # full route of the same database ended clean, and the clock nets keep theirs.
+    if {[dict size $::release_cells] > 0 && $round == 1} {
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+        puts "eco round $round: wires of $cleared signal nets removed for a full route"
+        pin_access
+        global_route -allow_congestion -congestion_iterations 50 -verbose
+    }
 
     # Rerouted long nets can break the antenna rules again, so diodes and another route follow, three
     # rounds at most. The diodes are placed inside an incremental global route, because the router
@@ -481,6 +573,9 @@ for {set round 1} {$round <= $round_limit && ![is_clean $state]} {incr round} {
     set state [eco_state]
     write_state $channel "round $round" $state
     flush $channel
+    restore_clock_rules $clock_rules
+    write_db $build/eco/round$round.odb
+    set clock_rules [clear_clock_rules]
     if {$round == $eco_rounds && [hold_alone_short $state]} {
         set round_limit [expr {$eco_rounds + 1}]
     }
