@@ -41,6 +41,7 @@ LIMIT_shrink := 60
 LIMIT_antennas := 90
 LIMIT_patch := 15
 LIMIT_edit := 240
+LIMIT_eco_functional := 600
 limit = flow/stage_limit.sh $(1) $(LIMIT_$(1))
 
 define check_modes
@@ -250,7 +251,7 @@ $(1)/eco.stamp: $(1)/route.odb FORCE
 	$$(call stamp,$$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/clock_rules.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
 
 $(1)/eco.odb: $(1)/eco.stamp
-	BUILD=$(1) RELEASE_DB=$(2)/final.odb $$(call limit,eco) $(OPENROAD) -log $(1)/logs/eco.log flow/eco.tcl
+	BUILD=$(1) RELEASE_DB=$(2)/final.odb $$(call limit,eco_functional) $(OPENROAD) -log $(1)/logs/eco.log flow/eco.tcl
 
 $(1)/final.stamp: $(1)/eco.odb FORCE
 	$$(call stamp,$$< $(FLOW_FILES) $(SDC_FILES) flow/final.tcl flow/extract.tcl flow/stream.py)

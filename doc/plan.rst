@@ -379,7 +379,7 @@ Patch and netlist
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
-The west part of the central channel, where the phase estimator sits, is 90 to 99% full in 50 um bins, so the new cells cannot go next to the registers that they serve. Each old net that gains loads in the patch keeps its old loads, and a new buffer beside its driver (a tap) takes the new ones, so that no register of release 1.0 drives the patch's long wires. The multiplexers go to the register pins that they drive, and taps and multiplexers are legalized there. In revision A every other new cell then goes to the nearest 20 um bin, from its own target (the mean place of the cells that it connects to), whose cells stay within 92% of its row area with it, and is legalized from there into the channel's rows, with every old cell fixed. Legalized straight from their targets, the cells filled every gap around the estimator and the detailed route jammed there. A window of free rows had been tried first, but the nearest one lies in V1, the only passage from the channel to ch3 below Metal5, and the global route then sent the patch's wires and the correlator's links around the column (-27.658 ns on its estimate, against -9.539 ns for the patch in the channel's gaps). Revision B's settings still name two windows, one on each side of the channel; the global placer reads no fixed area inside a region, so its cells in fact end up in the channel's gaps as well (run record "Release 1.1 ECO"). Repair then runs on the placement estimate; a cell of release 1.0 that it sizes gets its old size back, and new buffers and resized new cells are legalized with every other cell locked. Every signal net is then routed again, globally with smaller layer reserves than the flow's and in full by the detailed router, since routing only the touched nets around the kept wires overflowed: the global router reads kept wires as blockages of whole gcells (run record "Release 1.1 ECO"). The clock nets keep their wires. Routed again with the rest, they were sent around the crowded column V1 like the signal nets, and sign-off read 5.762 ns of insertion and 3.786 ns of skew on A. The clock tree's cells, connections and wires stay as they are. Antennas are repaired as in revision B, after the detailed route, and the timing ECO and final stages of release 1.0 run unchanged on the result. No macro, pin or clock cell moves.
+The west part of the central channel, where the phase estimator sits, is 90 to 99% full in 50 um bins, so the new cells cannot go next to the registers that they serve. Each old net that gains loads in the patch keeps its old loads, and a new buffer beside its driver (a tap) takes the new ones, so that no register of release 1.0 drives the patch's long wires. The multiplexers go to the register pins that they drive, and taps and multiplexers are legalized there. In revision A every other new cell then goes to the nearest 20 um bin, from its own target (the mean place of the cells that it connects to), whose cells stay within 92% of its row area and 0.30 signal pins per um2 with it, and is legalized from there into the channel's rows, with every old cell fixed. Release 1.0's densest bin holds 0.325 signal pins per um2. Legalized straight from their targets, the cells filled every gap around the estimator and the detailed route jammed there. A window of free rows had been tried first, but the nearest one lies in V1, the only passage from the channel to ch3 below Metal5, and the global route then sent the patch's wires and the correlator's links around the column (-27.658 ns on its estimate, against -9.539 ns for the patch in the channel's gaps). Revision B's settings still name two windows, one on each side of the channel; the global placer reads no fixed area inside a region, so its cells in fact end up in the channel's gaps as well (run record "Release 1.1 ECO"). Repair then runs on the placement estimate; a cell of release 1.0 that it sizes gets its old size back, and new buffers and resized new cells are legalized with every other cell locked. Every signal net is then routed again, globally with smaller layer reserves than the flow's and in full by the detailed router, since routing only the touched nets around the kept wires overflowed: the global router reads kept wires as blockages of whole gcells (run record "Release 1.1 ECO"). The clock nets keep their wires. Routed again with the rest, they were sent around the crowded column V1 like the signal nets, and sign-off read 5.762 ns of insertion and 3.786 ns of skew on A. The clock tree's cells, connections and wires stay as they are. Antennas are repaired as in revision B, after the detailed route, and the timing ECO and final stages of release 1.0 then run on the result with two differences. The timing ECO keeps every cell of release 1.0 locked, and a release cell that repair sizes up keeps its size only where it fits between its row neighbours, so that only the ECO's own cells move. Its first round routes the whole database again with the edit stage's reserves, because the incremental route of that round's 1,536 nets on B stalled among the kept wires. No macro, pin or clock cell moves.
 
 Sign-off
 ~~~~~~~~
