@@ -101,7 +101,7 @@ eco1_res_b        8b6776b  ECO 1 route   -6.081     -312.82    +0.011 (fast)  n/
 eco1_spread_a     e6c7e79  ECO 1 edit    -6.353     not kept   not run        0         13,604      stopped; GR est. -9.398
 eco1_lock_b       212668f  timing ECO    -0.050     -0.10      +0.032 (fast)  not kept  13,409      release locked, stopped
 eco1_lockres_b    212668f  timing ECO    -0.050     -0.10      +0.032 (fast)  not kept  11,355      ECO reserves, stopped
-eco1_full_b       212668f  timing ECO    -0.050     -0.10      +0.032 (fast)  0         1 running   full route of round 1
+eco1_full_b       212668f  timing ECO    -0.050     -0.10      +0.032 (fast)  0         0 (router)  full route, antennas open
 eco1_pins_a       61806b6  ECO 1 edit    -8.327     not kept   not run        0         1,755 stop  0.30 pins/um2, stopped
 ================  =======  ============  =========  =========  =============  ========  ==========  ==========================
 
