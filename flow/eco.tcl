@@ -518,6 +518,9 @@ proc repair_round {round} {
     filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+    # A checkpoint of the routed round, for study of a run that ends before the round's extraction (its
+    # clock nets are without their routing rules).
+    write_db $build/eco/round$round.routed.odb
     for {set antenna_round 1} {$antenna_round <= 3} {incr antenna_round} {
         if {![check_antennas -report_file $reports/eco.antennas.$round.$antenna_round.rpt]} break
         set placed [cell_places]
@@ -536,6 +539,7 @@ proc repair_round {round} {
         filler_placement $fill_cells
         global_connect
         detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+        write_db $build/eco/round$round.routed.odb
     }
 }
 

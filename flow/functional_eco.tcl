@@ -20,6 +20,15 @@ source flow/clock_rules.tcl
 set clock_rules [clear_clock_rules]
 file mkdir $build/functional
 
+# The release's own wires on Metal2 and Metal3, for the spread placement's wire limit (below).
+if {[info exists ::env(ECO_WIRE_CAP)]} {
+    write_def $build/functional/released.def
+    set core [$block getCoreArea]
+    exec python3 flow/wire_map.py --def $build/functional/released.def --origin [$core xMin] [$core yMin] \
+        --bin [expr {20 * [$block getDefUnits]}] --layers Metal2 Metal3 --out $build/functional/wire_map.txt >@ stdout
+    file delete $build/functional/released.def
+}
+
 # PATCH
 # The patch comes from comparing this database's netlist with the new synthesized netlist by function, with
 # registers, macro pins and ports matched by name.
@@ -556,6 +565,9 @@ foreach inst $new_cells {
 # Shared out by area alone, the patch's small gates still raised 26 bins of A above 0.325 signal pins per um2,
 # the densest bin of release 1.0, which routes clean, and up to 0.42, where the route stalled. So a bin also
 # keeps its signal pins within ECO_PIN_CAP per um2 of its row area.
+# With both limits, A's route still stalled in the estimator's block, where the release's own wires take
+# 36 to 49% of the Metal2 and Metal3 tracks. Bins over 36% (the release's 80th percentile) held 72% of the
+# violations. So a bin whose release wires take more than ECO_WIRE_CAP of those tracks takes no clustered cell.
 if {$region_mode eq "spread"} {
     set bin_cap [expr {[info exists ::env(ECO_BIN_CAP)] ? $::env(ECO_BIN_CAP) : 0.92}]
     set pin_cap [expr {[info exists ::env(ECO_PIN_CAP)] ? $::env(ECO_PIN_CAP) : 1e9}]
@@ -565,6 +577,25 @@ if {$region_mode eq "spread"} {
             set pin_room($i,$j) [expr {$pin_cap * $row_area($i,$j) / $dbu / $dbu
                 - ([info exists pins($i,$j)] ? $pins($i,$j) : 0)}]
         }
+    }
+    if {[info exists ::env(ECO_WIRE_CAP)]} {
+        set tech [ord::get_db_tech]
+        set tracks 0.0
+        foreach layer {Metal2 Metal3} {
+            set tracks [expr {$tracks + 20.0 * 20.0 * $dbu / [[$tech findLayer $layer] getPitch]}]
+        }
+        set wired 0
+        set channel [open $build/functional/wire_map.txt]
+        while {[gets $channel line] >= 0} {
+            lassign $line i j length
+            if {[info exists room($i,$j)] && $length > $::env(ECO_WIRE_CAP) * $tracks} {
+                set room($i,$j) 0.0
+                incr wired
+            }
+        }
+        close $channel
+        puts [format "$prefix: %d bins closed to clustered cells, their release wires over %.0f%% of the Metal2 and Metal3 tracks" \
+            $wired [expr {$::env(ECO_WIRE_CAP) * 100}]]
     }
     dict for {name flag} $anchored {
         lassign [dict get $targets $name] x y
