@@ -235,7 +235,7 @@ $(ECO1_SYNTH)/synth.dump: $(ECO1_SYNTH)/synth.v flow/netlist_dump.tcl flow/synth
 define functional_eco_revision
 $(1)/edit.stamp: $(2)/final.gds $(ECO1_SYNTH)/synth.dump FORCE
 	@mkdir -p $(1)/logs
-	$$(call stamp,$(2)/final.odb $(ECO1_SYNTH)/synth.dump $(FLOW_FILES) $(SDC_FILES) flow/functional_eco.tcl flow/clock_rules.tcl flow/eco_patch.py flow/netlist_dump.tcl $(3))
+	$$(call stamp,$(2)/final.odb $(ECO1_SYNTH)/synth.dump $(FLOW_FILES) $(SDC_FILES) flow/functional_eco.tcl flow/clock_rules.tcl flow/eco_patch.py flow/wire_map.py flow/netlist_dump.tcl $(3))
 
 $(1)/edit.odb: $(1)/edit.stamp
 	BUILD=$(1) START_DB=$(2)/final.odb NEW_NETLIST_DUMP=$(ECO1_SYNTH)/synth.dump ECO_NAME=eco1 ECO_SETTINGS=$(3) \
