@@ -441,7 +441,7 @@ proc reload_parasitics {round} {
 # Every edit, the clock buffers included, is made inside the incremental global route, and every net whose
 # pins changed or moved loses its wires before the route ends. The diode nets keep theirs unless touched.
 proc repair_round {round} {
-    global block reports eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin signal_layers
+    global block build reports eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin signal_layers
     set before [cell_places]
     remove_fillers
     set_routing_layers -signal $signal_layers -clock Metal2-Metal5
