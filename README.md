@@ -8,7 +8,10 @@ Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound 
 
 **Release 1.0.1, figures from a clean build of commit 0d2de9e: revisions A and B are signed off, with SIGNOFF PASS in the recorded and the release run of each, and every own script passes on both.** Release 1.0.1 is release 1.0's design (same RTL, constraints and sign-off configurations) built with two flow fixes that change its databases: the clock tree splits its fanout in name order, since a sort of object handles made two builds of one commit differ (record "Repeatability of revision A's build"), and the timing ECO keeps the diode nets' wires and takes the clock roots' spacing rule off while it routes, which cut its detailed routes' violations from thousands to the touched nets (record "Detailed routes of the timing ECO"). A clean clone ran `make -j2 signoff_a signoff_b SIGNOFF_ARGS=--record THREADS=8`, and `signoff run --release` then ran on both configurations in the same checkout (runs `release_1_0_1_a` and `release_1_0_1_b`, record "Release 1.0.1"). Revision A is the full outline. Revision B is the same netlist on an outline 56.7 um shorter, made by a script on A's final database (`flow/revision_b.tcl`), with its own configuration `signoff/bistre_mcc_b.toml` under the same limits. Release 1.0's figures are kept in the release history below. `signoff/pending` holds only release 1.1's misses.
 
-**Release 1.1 is not signed off.** It normalizes the correlation sum ahead of the phase estimator's CORDIC (interface note, "Phase estimate"), as a functional ECO on each revision's release 1.0.1 database: the patch in `eco/`, `flow/eco_patch.py` and `flow/functional_eco.tcl`, with the configurations `signoff/bistre_mcc_eco1.toml` and `signoff/bistre_mcc_b_eco1.toml`. Its patched RTL passes the bench (the new weak-echo case included). On revision A the patch (1,801 new cells, 9 removed, no cell of release 1.0 moved) routes to 0 violations, and sign-off of that routed database, finished without the timing ECO, passed 27 checks: the comparison with the patched RTL, all 24 gate-level runs (the weak-echo case included), DRC, LVS, antennas, the frozen pins, outline and clock tree, the IR drop and the ECO's goal of at most 956 displaced cells (9). It failed setup (-17.233 ns at the slow corner), hold, slew and capacitance, and the clocks (run `eco1_best_a`). The patch has no room near the phase estimator, whose rows are 90 to 99% full. Placed in a window of free rows in V1, the passage to ch3, it sends the global route millimetres around the column, and with the clock wires kept that route read -25.102 ns before the timing ECO (run `eco1_keepsta_a`). In the channel's gaps its global route reads -9.4 ns, but its detailed route jams in the block around the estimator (6,775 violations after 6 iterations, run `eco1_targets_a`); A's stage now shares the patch out among bins below 92% of their row area and 0.30 signal pins per um2 first, and that route went from 30,334 to 1,755 violations in eleven iterations (268 minutes, the last one 59) before it was stopped (run `eco1_pins_a`). Those misses stand in `signoff/pending`. On revision B the patch lands in the channel's gaps too, and with the stage's own global-route reserves in place of smaller ones its edit stage now routes to 0 violations in 91 minutes (run `eco1_res_b`, where the smaller reserves had stopped at 132 after 240 minutes). Its antenna stage also ends clean, and that routed database reads -6.081 ns of setup at the slow corner before the timing ECO, with hold met. The timing ECO now keeps every cell of release 1.0 locked. Its first round's repair took setup on that extraction to -0.050 ns, and since the incremental route of the round's 1,536 nets stalled among the kept wires, the round routes the whole database again, whose detailed route went from 27,829 to 0 violations in 33 iterations and 192 minutes (run `eco1_full_b`). B's timing ECO had not ended when these runs stopped, so its result, B's final stage and its sign-off have not yet been seen; its patched netlist passes all 24 gate-level runs with the weak-echo case (run `eco1_gatesim_b`, record "Release 1.1 ECO").
+**Release 1.1 is not signed off.** It normalizes the correlation sum ahead of the phase estimator's CORDIC (interface note, "Phase estimate"), as a functional ECO on each revision's release 1.0.1 database: the patch in `eco/`, `flow/eco_patch.py` and `flow/functional_eco.tcl`, with the configurations `signoff/bistre_mcc_eco1.toml` and `signoff/bistre_mcc_b_eco1.toml`. Its patched RTL passes the bench, the new weak-echo case included. The record "Release 1.1 ECO" gives every run.
+
+- Revision A. The patch (1,801 new cells, 9 removed) has no room near the phase estimator. Placed in a window of free rows in V1 it routes clean, but its nets go around the column: sign-off of that database, finished without the timing ECO, read -17.233 ns of setup at the slow corner and failed hold, slew, capacitance and the clocks, while it passed the comparison with the patched RTL, all 24 gate-level runs, DRC, LVS, antennas, the frozen pins, outline and clock tree, the IR drop and the goal of at most 956 displaced cells (run `eco1_best_a`). Four placements in the channel's gaps were tried, and their detailed routes jam in the block around the estimator, where the release's own wires are densest. The best went from 30,334 to 1,755 violations in eleven iterations before it was stopped (run `eco1_pins_a`). These misses stand in `signoff/pending`.
+- Revision B. The patch lands in the channel's gaps, and the edit stage routes clean, with antennas, at -6.081 ns of setup before the timing ECO and hold met (run `eco1_res_b`). Its netlist passes all 24 gate-level runs (run `eco1_gatesim_b`). The timing ECO keeps release 1.0's cells locked, and its first round repairs setup to -0.050 ns and routes the whole database again, to 0 violations in 33 iterations, the same in two runs at 7 threads (`eco1_full_b`, `eco1_repeat_b`). Neither run reached the round's extraction, so B's final stage and its sign-off have not yet been seen.
 
 ## Targets and results
 
@@ -45,7 +48,7 @@ Open items and known weaknesses. Apart from release 1.1's, none of them is a mis
 - Two builds of release 1.0's scripts differed from the clock tree on, by a few picoseconds. The cause was the clock tree's split order, now fixed; a clean build of 63fab9b then matched release 1.0's at every stage (record "Repeatability of revision A's build"). A second build of release 1.0.1 gave the same databases at every stage of both revisions (run `repeat_101`).
 - In B the quadratic targets of a few correlator gates that join logic on both sides of `u_asc0` fall over the macro, and legalization puts them up to 400 um apart. The ECO buffers those nets (B's setup went from -1.558 ns before it to +0.248 ns).
 - `make release` also runs the release 1.1 configurations, which are not built, so the release runs of release 1.0.1 ran by hand in the build's checkout (record "Release 1.0.1").
-- Release 1.1's ECO is not signed off on either revision. No ECO database has passed the timing ECO stage, and `make signoff` with the ECO has not run: A's edit stage has not finished its detailed route, and B's timing ECO has not ended (record "Release 1.1 ECO"). `eco_patch.py` chooses the patch on random patterns and proves each patched register input with yosys before placement; sign-off's comparison with the RTL passed on A's ECO netlist.
+- Release 1.1's ECO is not signed off on either revision. No ECO database has passed the timing ECO stage, and `make signoff` with the ECO has not run: A's edit stage has not finished its detailed route, and B's timing ECO, whose first round alone takes about 3.5 hours at 7 threads, has not ended (record "Release 1.1 ECO"). `eco_patch.py` chooses the patch on random patterns and proves each patched register input with yosys before placement; sign-off's comparison with the RTL passed on A's ECO netlist.
 - The timing ECO's round 2 still held one router thread for 9 minutes in one test (record "Detailed routes of the timing ECO").
 
 ## Release history
