@@ -2,7 +2,17 @@ source flow/common.tcl
 
 # The port budgets count from the mean clock arrival only once the tree is built.
 set ::clock_tree_built 1
-load_stage route
+# ECO_RESUME names a round's routed checkpoint (eco/round1.routed.odb) of a run that ended before the round's
+# extraction. The run goes on from there with the round's antenna repair, since a functional ECO's first
+# round takes over three hours to that point.
+set resume [info exists ::env(ECO_RESUME)]
+if {$resume} {
+    read_kit
+    read_db $::env(ECO_RESUME)
+    read_constraints func
+} else {
+    load_stage route
+}
 source flow/wire_rc.tcl
 set_dont_use $place_dont_use
 set_propagated_clock [all_clocks]
@@ -441,7 +451,7 @@ proc reload_parasitics {round} {
 # Every edit, the clock buffers included, is made inside the incremental global route, and every net whose
 # pins changed or moved loses its wires before the route ends. The diode nets keep theirs unless touched.
 proc repair_round {round} {
-    global block build reports eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin signal_layers
+    global block reports eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin signal_layers
     set before [cell_places]
     remove_fillers
     set_routing_layers -signal $signal_layers -clock Metal2-Metal5
@@ -511,16 +521,26 @@ proc repair_round {round} {
         global_route -allow_congestion -congestion_iterations 50 -verbose
     }
 
-    # Rerouted long nets can break the antenna rules again, so diodes and another route follow, three
-    # rounds at most. The diodes are placed inside an incremental global route, because the router
-    # refused guides that a plain repair had left congested (DRT-0352).
-    set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    filler_placement $fill_cells
+    filler_placement $::fill_cells
     global_connect
     detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
-    # A checkpoint of the routed round, for study of a run that ends before the round's extraction (its
-    # clock nets are without their routing rules).
+    write_checkpoint $round
+    mend_antennas $round
+}
+
+proc write_checkpoint {round} {
+    global build clock_rules
+    restore_clock_rules $clock_rules
     write_db $build/eco/round$round.routed.odb
+    set clock_rules [clear_clock_rules]
+}
+
+# Rerouted long nets can break the antenna rules again, so diodes and another route follow, three rounds at
+# most. The diodes are placed inside an incremental global route, because the router refused guides that a
+# plain repair had left congested (DRT-0352).
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+proc mend_antennas {round} {
+    global block reports fill_cells
     for {set antenna_round 1} {$antenna_round <= 3} {incr antenna_round} {
         if {![check_antennas -report_file $reports/eco.antennas.$round.$antenna_round.rpt]} break
         set placed [cell_places]
@@ -539,7 +559,7 @@ proc repair_round {round} {
         filler_placement $fill_cells
         global_connect
         detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
-        write_db $build/eco/round$round.routed.odb
+        write_checkpoint $round
     }
 }
 
@@ -548,17 +568,23 @@ proc repair_round {round} {
 # sign-off's slack. The placement estimate is made first and then overwritten by the extraction, so that a
 # net which the repair creates or changes gets the estimate. Without it the new nets had no wire at all,
 # and the first round's hold buffers, clock leaves and slew repair all came out short once routed.
-set channel [open $reports/eco.rounds.rpt w]
-estimate_parasitics -placement
-extract_routed $build/eco/round0.spef
-set state [eco_state]
-write_state $channel before $state
-flush $channel
-report_checks -scenes [get_scenes slow] -path_delay max -group_path_count 5 -fields {slew cap fanout} \
-    -digits 3 > $reports/eco.before.setup.rpt
-report_checks -scenes [get_scenes fast] -path_delay min -group_path_count 5 -fields {slew cap} \
-    -digits 3 > $reports/eco.before.hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco.before.electrical.rpt
+if {$resume} {
+    set channel [open $reports/eco.rounds.rpt a]
+    puts $channel "resumed from $::env(ECO_RESUME)"
+    set state {}
+} else {
+    set channel [open $reports/eco.rounds.rpt w]
+    estimate_parasitics -placement
+    extract_routed $build/eco/round0.spef
+    set state [eco_state]
+    write_state $channel before $state
+    flush $channel
+    report_checks -scenes [get_scenes slow] -path_delay max -group_path_count 5 -fields {slew cap fanout} \
+        -digits 3 > $reports/eco.before.setup.rpt
+    report_checks -scenes [get_scenes fast] -path_delay min -group_path_count 5 -fields {slew cap} \
+        -digits 3 > $reports/eco.before.hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco.before.electrical.rpt
+}
 
 # A round's incremental route can take back part of its own hold repair. In one build the second round left
 # beat_data[18] into u_asc0 at -0.007 ns fast, after +0.008 ns in the first, so one more round follows
@@ -570,8 +596,14 @@ proc hold_alone_short {state} {
         && min([dict get $state hold_slow], [dict get $state hold_fast]) < $eco_hold_margin / 2}
 }
 set round_limit $eco_rounds
-for {set round 1} {$round <= $round_limit && ![is_clean $state]} {incr round} {
-    repair_round $round
+for {set round 1} {$round <= $round_limit && (($resume && $round == 1) || ![is_clean $state])} {incr round} {
+    if {$resume && $round == 1} {
+        set_routing_layers -signal $signal_layers -clock Metal2-Metal5
+        set_route_adjustments
+        mend_antennas 1
+    } else {
+        repair_round $round
+    }
     estimate_parasitics -placement
     extract_routed $build/eco/round$round.spef
     set state [eco_state]
