@@ -101,4 +101,4 @@ bash .ci/run                                   # the landing checks
 
 Every stage that make runs has a time limit, about four times its usual duration at 8 threads, after which it is stopped and the build fails with the stage's name (`flow/stage_limit.sh`): synthesis 20 minutes, floorplan, power grid 10 each, global placement, placement, scan 15 each, clock tree 30, global route 30, detailed route 180, timing ECO 240, final views and GDS 60, revision B's shrink 60, antenna repair 90, the functional ECO's netlist dump 15, its edit 240 and its timing ECO 600, whose first round routes the whole database again. `THREADS` defaults to 8, the count of the release builds, because the placer and router repeat exactly only at a fixed thread count.
 
-`build/` is the only output folder. A stage runs again only when the content of its inputs changes. `make signoff` runs outside CI, and it fails while any check of either revision fails. In release 1.0.1 on 8 threads, revision A took 68 minutes from a clean checkout to its GDS, revision B 53 minutes from A's final database to its GDS, each sign-off run about 30 minutes (half of it DRC), and the own checks of each revision about 12. The ECO stage extracts the routed database as sign-off does (`flow/extract.tcl`), repairs it with the unchanged cells locked, routes the touched nets again and extracts again, for at most two rounds and a third while hold alone is short, and the views come from its database. Revision B's script cuts the outline, the rows, the grid and the north pins at the new edge, places the strip's cells by quadratic placement and Abacus row legalization (`flow/strip_place.tcl`), routes the touched nets and repairs antennas, and A's ECO and final stages then run on its database. `make views` writes, for each revision, the abstract, a Liberty model per mode and corner, the SDC of each mode, and the netlist, SPEF of each corner and GDS, with B's list of moved cells (see `doc/integration.rst` for what the models rest on). The flow's wire estimates use the capacitance fitted in `flow/wire_rc.tcl`. The GDS is streamed by KLayout from the final DEF with the kit's cell and SRAM layouts (`flow/stream.py`).
+`build/` is the only output folder. A stage runs again only when the content of its inputs changes. `make signoff` runs outside CI, and it fails while any check of either revision fails. In release 1.0.1 on 8 threads, revision A took 68 minutes from a clean checkout to its GDS, revision B 53 minutes from A's final database to its GDS, each sign-off run about 30 minutes (half of it DRC), and the own checks of each revision about 12. The ECO stage extracts the routed database as sign-off does (`flow/extract.tcl`), repairs it with the unchanged cells locked, routes the touched nets again and extracts again, for at most two rounds and a third while hold alone is short, and the views come from its database. Each round also saves its routed database before the antenna repair (`eco/roundN.routed.odb`), and the stage run by hand with `ECO_RESUME` naming that file goes on from there, since a functional ECO's first round takes over three hours. Revision B's script cuts the outline, the rows, the grid and the north pins at the new edge, places the strip's cells by quadratic placement and Abacus row legalization (`flow/strip_place.tcl`), routes the touched nets and repairs antennas, and A's ECO and final stages then run on its database. `make views` writes, for each revision, the abstract, a Liberty model per mode and corner, the SDC of each mode, and the netlist, SPEF of each corner and GDS, with B's list of moved cells (see `doc/integration.rst` for what the models rest on). The flow's wire estimates use the capacitance fitted in `flow/wire_rc.tcl`. The GDS is streamed by KLayout from the final DEF with the kit's cell and SRAM layouts (`flow/stream.py`).
