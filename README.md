@@ -11,7 +11,7 @@ Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound 
 **Release 1.1 is not signed off.** It normalizes the correlation sum ahead of the phase estimator's CORDIC (interface note, "Phase estimate"), as a functional ECO on each revision's release 1.0.1 database: the patch in `eco/`, `flow/eco_patch.py` and `flow/functional_eco.tcl`, with the configurations `signoff/bistre_mcc_eco1.toml` and `signoff/bistre_mcc_b_eco1.toml`. Its patched RTL passes the bench, the new weak-echo case included. The record "Release 1.1 ECO" gives every run.
 
 - Revision A. The patch (1,801 new cells, 9 removed) has no room near the phase estimator. Placed in a window of free rows in V1 it routes clean, but its nets go around the column: sign-off of that database, finished without the timing ECO, read -17.233 ns of setup at the slow corner and failed hold, slew, capacitance and the clocks, while it passed the comparison with the patched RTL, all 24 gate-level runs, DRC, LVS, antennas, the frozen pins, outline and clock tree, the IR drop and the goal of at most 956 displaced cells (run `eco1_best_a`). Four placements in the channel's gaps were tried, and their detailed routes jam in the block around the estimator, where the release's own wires are densest. The best went from 30,334 to 1,755 violations in eleven iterations before it was stopped (run `eco1_pins_a`). These misses stand in `signoff/pending`.
-- Revision B. The patch lands in the channel's gaps, and the edit stage routes clean, with antennas, at -6.081 ns of setup before the timing ECO and hold met (run `eco1_res_b`). Its netlist passes all 24 gate-level runs (run `eco1_gatesim_b`). The timing ECO keeps release 1.0's cells locked, and its first round repairs setup to -0.050 ns and routes the whole database again, to 0 violations in 33 iterations, the same in two runs at 7 threads (`eco1_full_b`, `eco1_repeat_b`). Neither run reached the round's extraction, so B's final stage and its sign-off have not yet been seen.
+- Revision B. The patch lands in the channel's gaps, and the edit stage routes clean, with antennas, at -6.081 ns of setup before the timing ECO and hold met (run `eco1_res_b`). Its netlist passes all 24 gate-level runs (run `eco1_gatesim_b`). The timing ECO keeps release 1.0's cells locked, and its first round repairs setup to -0.050 ns and routes the whole database again, to 0 violations in 33 iterations, the same in three runs at 7 threads (`eco1_full_b`, `eco1_repeat_b`, `eco1_ckpt_b`). The third saved the round's routed checkpoint, from which `ECO_RESUME` goes on, but its antenna repair was still routing (42 violations after 9 iterations) when the run ended, so B's final stage and its sign-off have not yet been seen.
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ Open items and known weaknesses. Apart from release 1.1's, none of them is a mis
 - Two builds of release 1.0's scripts differed from the clock tree on, by a few picoseconds. The cause was the clock tree's split order, now fixed; a clean build of 63fab9b then matched release 1.0's at every stage (record "Repeatability of revision A's build"). A second build of release 1.0.1 gave the same databases at every stage of both revisions (run `repeat_101`).
 - In B the quadratic targets of a few correlator gates that join logic on both sides of `u_asc0` fall over the macro, and legalization puts them up to 400 um apart. The ECO buffers those nets (B's setup went from -1.558 ns before it to +0.248 ns).
 - `make release` also runs the release 1.1 configurations, which are not built, so the release runs of release 1.0.1 ran by hand in the build's checkout (record "Release 1.0.1").
-- Release 1.1's ECO is not signed off on either revision. No ECO database has passed the timing ECO stage, and `make signoff` with the ECO has not run: A's edit stage has not finished its detailed route, and B's timing ECO, whose first round alone takes about 3.5 hours at 7 threads, has not ended (record "Release 1.1 ECO"). `eco_patch.py` chooses the patch on random patterns and proves each patched register input with yosys before placement; sign-off's comparison with the RTL passed on A's ECO netlist.
+- Release 1.1's ECO is not signed off on either revision. No ECO database has passed the timing ECO stage, and `make signoff` with the ECO has not run: A's edit stage has not finished its detailed route, and B's timing ECO, whose first round takes 3.5 to 4 hours at 7 threads to its routed checkpoint and over 1.5 hours more for its antennas, has not ended (record "Release 1.1 ECO"). `eco_patch.py` chooses the patch on random patterns and proves each patched register input with yosys before placement; sign-off's comparison with the RTL passed on A's ECO netlist.
 - The timing ECO's round 2 still held one router thread for 9 minutes in one test (record "Detailed routes of the timing ECO").
 
 ## Release history
@@ -101,4 +101,4 @@ bash .ci/run                                   # the landing checks
 
 Every stage that make runs has a time limit, about four times its usual duration at 8 threads, after which it is stopped and the build fails with the stage's name (`flow/stage_limit.sh`): synthesis 20 minutes, floorplan, power grid 10 each, global placement, placement, scan 15 each, clock tree 30, global route 30, detailed route 180, timing ECO 240, final views and GDS 60, revision B's shrink 60, antenna repair 90, the functional ECO's netlist dump 15, its edit 240 and its timing ECO 600, whose first round routes the whole database again. `THREADS` defaults to 8, the count of the release builds, because the placer and router repeat exactly only at a fixed thread count.
 
-`build/` is the only output folder. A stage runs again only when the content of its inputs changes. `make signoff` runs outside CI, and it fails while any check of either revision fails. In release 1.0.1 on 8 threads, revision A took 68 minutes from a clean checkout to its GDS, revision B 53 minutes from A's final database to its GDS, each sign-off run about 30 minutes (half of it DRC), and the own checks of each revision about 12. The ECO stage extracts the routed database as sign-off does (`flow/extract.tcl`), repairs it with the unchanged cells locked, routes the touched nets again and extracts again, for at most two rounds and a third while hold alone is short, and the views come from its database. Each round also saves its routed database before the antenna repair (`eco/roundN.routed.odb`), and the stage run by hand with `ECO_RESUME` naming that file goes on from there, since a functional ECO's first round takes over three hours. Revision B's script cuts the outline, the rows, the grid and the north pins at the new edge, places the strip's cells by quadratic placement and Abacus row legalization (`flow/strip_place.tcl`), routes the touched nets and repairs antennas, and A's ECO and final stages then run on its database. `make views` writes, for each revision, the abstract, a Liberty model per mode and corner, the SDC of each mode, and the netlist, SPEF of each corner and GDS, with B's list of moved cells (see `doc/integration.rst` for what the models rest on). The flow's wire estimates use the capacitance fitted in `flow/wire_rc.tcl`. The GDS is streamed by KLayout from the final DEF with the kit's cell and SRAM layouts (`flow/stream.py`).
+`build/` is the only output folder. A stage runs again only when the content of its inputs changes. `make signoff` runs outside CI, and it fails while any check of either revision fails. While revision A's functional ECO does not route (`signoff/pending`), `make -k signoff` still builds and signs off the other three configurations. In release 1.0.1 on 8 threads, revision A took 68 minutes from a clean checkout to its GDS, revision B 53 minutes from A's final database to its GDS, each sign-off run about 30 minutes (half of it DRC), and the own checks of each revision about 12. The ECO stage extracts the routed database as sign-off does (`flow/extract.tcl`), repairs it with the unchanged cells locked, routes the touched nets again and extracts again, for at most two rounds and a third while hold alone is short, and the views come from its database. Each round also saves its routed database before the antenna repair (`eco/roundN.routed.odb`), and the stage run by hand with `ECO_RESUME` naming that file goes on from there, since a functional ECO's first round takes over three hours. Revision B's script cuts the outline, the rows, the grid and the north pins at the new edge, places the strip's cells by quadratic placement and Abacus row legalization (`flow/strip_place.tcl`), routes the touched nets and repairs antennas, and A's ECO and final stages then run on its database. `make views` writes, for each revision, the abstract, a Liberty model per mode and corner, the SDC of each mode, and the netlist, SPEF of each corner and GDS, with B's list of moved cells (see `doc/integration.rst` for what the models rest on). The flow's wire estimates use the capacitance fitted in `flow/wire_rc.tcl`. The GDS is streamed by KLayout from the final DEF with the kit's cell and SRAM layouts (`flow/stream.py`).
