@@ -104,7 +104,7 @@ eco1_lockres_b    212668f  timing ECO    -0.050     -0.10      +0.032 (fast)  no
 eco1_full_b       212668f  timing ECO    -0.050     -0.10      +0.032 (fast)  0         0 (router)  full route, antennas open
 eco1_repeat_b     e61fc78  timing ECO    -0.050     -0.10      +0.032 (fast)  0         0 (router)  repeat, stopped by error
 eco_same_a        f6ceb4d  timing ECO    +0.824     0.00       +0.027 (fast)  0         0 (router)  DEF same as release 1.0.1
-eco1_ckpt_b       9ee4a60  timing ECO    -0.050     -0.10      +0.032 (fast)  0         0 (router)  checkpoint; antennas 42
+eco1_ckpt_b       9ee4a60  timing ECO    -0.050     -0.10      +0.032 (fast)  0         0 (router)  checkpoint; antennas 3
 eco1_pins_a       61806b6  ECO 1 edit    -8.327     not kept   not run        0         1,755 stop  0.30 pins/um2, stopped
 eco1_wires_a      e61fc78  ECO 1 place   -1.765     -110.20    not run        not run   not run     DPL-0036 on 20 cells
 ================  =======  ============  =========  =========  =============  ========  ==========  ==========================
