@@ -8,7 +8,9 @@ Conventions
 
 - A transfer on a stream happens at a rising edge of ``clk`` at which both ``valid`` and ``ready`` are high.
 - Once ``fp_valid`` is high it stays high, with ``fp_data`` and ``fp_tag`` unchanged, until the transfer happens. Only a reset withdraws it.
+- ``fp_valid`` does not wait for ``fp_ready``. It is low for at least one cycle after each transfer, so the east stream carries at most one word every two cycles.
 - ``bf_ready`` depends only on the block's own state, never on ``bf_valid``, ``bf_tag`` or ``bf_data`` in the same cycle.
+- The beamformer may change or withdraw a beat that has not been taken.
 - All numbers are two's complement. ``>>>`` is an arithmetic shift right, which rounds towards minus infinity. Angles are binary angles of 16 bits, in which 1 LSB is pi/32768 and every sum wraps modulo 2^16.
 
 Ports
@@ -53,7 +55,7 @@ Beat kinds
 11 0000       register read   address in bits 39:32
 ============  ==============  ===================================================================
 
-Bits 63:40 of a register beat are ignored. A beat with kind 01, 10 or 11 whose low four tag bits are not 0000 is malformed.
+Bits 63:40 of a register beat, and bits 31:0 of a read, are ignored. A beat with kind 01, 10 or 11 whose low four tag bits are not 0000 is malformed.
 
 Zones
 ~~~~~
@@ -71,13 +73,13 @@ The input side is either filling a zone or waiting for a first beat. It waits af
 Flow control
 ~~~~~~~~~~~~
 
-``bf_ready`` is low while any of these holds:
+``bf_ready`` is low while one of these holds, and only then:
 
-- the block is in reset, or in BIST mode;
-- the reply queue cannot take another reply (it holds four);
-- the memory bank that the next image beat goes to is still being read for an earlier zone, because the east stream has stalled.
+- The block is in reset, or in BIST mode.
+- Four or more reads were counted at the last edge. A read is counted at every edge from the one after it is taken to the one at which its reply is offered, and an edge at which ``bf_ready`` was high counts one more read, whatever kind of beat it took, or none. The reply queue holds four replies besides the one on the east port.
+- One of the next three image beats goes to a memory bank that is still being read for an earlier zone, because the east stream has stalled. The three follow the last beat that has reached the input's state, and a beat reaches it two edges after it is taken. So from two edges after a zone's beat 2,045 is taken, ``bf_ready`` also waits for the zone's descending bank, and from two edges after its beat 4,093, for the next zone's ascending bank, whether or not beats 4,094 and 4,095 have come.
 
-With ``bf_valid`` always high and ``fp_ready`` always high, ``bf_ready`` stays high outside reset, and one zone is taken every 4,096 cycles.
+With ``bf_valid`` always high, image beats only and ``fp_ready`` always high, ``bf_ready`` stays high outside reset, and one zone is taken every 4,096 cycles.
 
 Frame packer stream
 -------------------
@@ -93,13 +95,13 @@ fp_tag    Word                 fp_data
 
 Pixels leave in pixel order, 0 to 511, and zones in the order in which they were completed on the west stream. A zone's pixels start with tag 01 and end with tag 10. After a reset in mid-zone the frame packer discards an unfinished zone when it sees the next tag 01.
 
-Replies leave in the order of the reads that caused them. When a pixel and a reply are both waiting, the pixel goes first. Otherwise the interleaving of replies among pixels is free, and a checker must not depend on it.
+Replies leave in the order of the reads that caused them. When a pixel and a reply are both waiting, the pixel goes first. With ``fp_ready`` high, replies delay a pixel by at most one cycle. Beyond that, the interleaving of replies among pixels is free, and a checker must not depend on it.
 
 Timing figures
 ~~~~~~~~~~~~~~
 
 - Throughput: one zone per 4,096 cycles, with the source always valid and the sink always ready. The east stream then carries one pixel every eight cycles on average.
-- Zone latency: the number of ``clk`` cycles from the edge at which the last beat of a zone is taken to the edge after which its first pixel is offered (the edge at which ``fp_valid`` rises with tag 01), with ``fp_ready`` high. It is at most 53 cycles.
+- Zone latency: the number of ``clk`` cycles from the edge at which the last beat of a zone is taken to the edge after which its first pixel is offered (the edge at which ``fp_valid`` rises with tag 01). It is at most 53 cycles when ``fp_ready`` has not been low with a pixel due since the block last had no pixel due.
 
 Configuration registers
 -----------------------
@@ -233,7 +235,7 @@ The pixel is the sum of its sixteen rotated samples, divided by 16 with rounding
 - the sum of sixteen ``R`` values needs 21 bits
 - ``sat`` clamps to the range -32,768 to 32,767
 
-A stationary pixel with the same sample in all slots therefore comes out within one or two LSBs of that sample.
+A stationary pixel with the same sample in all slots therefore comes out within three LSBs of that sample.
 
 Reset
 -----
@@ -242,8 +244,8 @@ Reset
 
 - After edge ``E + 1`` the block is in reset: ``bf_ready``, ``fp_valid``, ``bist_done`` and ``bist_fail`` are low, every zone in progress, every queued pixel and reply is discarded, the registers return to their reset values and the input waits for a first beat. The memories keep their contents, which are never read before being written again.
 - The mode register loads ``bist_en`` at every edge from ``E + 3`` to ``F + 1``.
-- The block leaves reset at edge ``F + 4``. ``bf_ready`` can be high from then on, so the first beat can be taken at edge ``F + 5``.
-- The minimum reset is ``rst_n`` low for four rising edges of ``clk``, with ``bist_en`` steady from edge ``E`` to edge ``F + 1``. This covers an uncertainty of one edge at each end of the pulse, the synchronizer, and the two edges between a mode change and the first memory access.
+- The block leaves reset at edge ``F + 4``. ``bf_ready`` is high from edge ``F + 4`` in functional mode unless a flow-control cause holds, so the first beat can be taken at edge ``F + 5``.
+- The minimum reset is ``rst_n`` low for four rising edges of ``clk``, with ``bist_en`` steady from edge ``E`` to edge ``F + 1``. This covers an uncertainty of one edge at each end of the pulse, the synchronizer, and the two edges between a mode change and the first memory access. A pulse of that length can be sampled low at only two edges (``F = E + 2``), which is all that the block needs.
 
 No port accepts a transfer while the logic behind it is in reset. A pixel offered on the east stream when reset arrives is withdrawn, and the frame packer sees its zone without a last pixel.
 
@@ -260,7 +262,7 @@ scan shift  40 ns     1              1            chains shift from ``scan_in`` 
 
 The mode is chosen only by ``bist_en`` during reset. Every memory's BIST enable follows the mode register. Around each change of that register, in the edge before and the edge after it, no memory enable is high, since the memories forbid it.
 
-In scan mode the clock gates pass the clock, the reset synchronizer is bypassed so that ``rst_n`` clears the registers directly, and every memory enable is held low. The mode register holds its value while ``scan_mode`` is high and is on no scan chain, so the memories' BIST enables never change in scan mode, even when it starts one edge after a self-test access. Functional behaviour with ``scan_mode`` high is not specified.
+In scan mode the clock gates pass the clock, the reset synchronizer is bypassed so that ``rst_n`` clears the registers directly, and every memory enable is held low. The mode register holds its value while ``scan_mode`` is high and is on no scan chain, so the memories' BIST enables never change in scan mode, even when it starts one edge after a self-test access. Functional behaviour with ``scan_mode`` high is not specified. The block must be reset after scan mode, and its outputs are not specified from the fall of ``scan_mode`` until it leaves that reset.
 
 Memory self-test
 ~~~~~~~~~~~~~~~~

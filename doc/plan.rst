@@ -19,7 +19,7 @@ Data moves west to east. A zone gets a parity when its first beat is taken, and 
    * - Unit
      - Function
    * - ``mcc_input``
-     - Registers the west stream at the pins, decodes the tag, checks the slot order and writes one 64-bit word a cycle into ``asc[p]`` (slots 0 to 7) or ``desc[p]`` (slots 8 to 15). It holds ``bf_ready`` low while the next beat's bank is still being drained, while the reply queue is full, and in reset or BIST mode.
+     - Registers the west stream at the pins, decodes the tag, checks the slot order and writes one 64-bit word a cycle into ``asc[p]`` (slots 0 to 7) or ``desc[p]`` (slots 8 to 15). It drives ``bf_ready`` by the rules in the interface note, "Flow control".
    * - ``mcc_config``
      - The sixteen slot offsets and the status counters. The offsets are copied into a table for the zone's parity when its last beat is taken. Replies wait in a queue of four for the east stream.
    * - ``mcc_correlator``
