@@ -282,11 +282,15 @@ define build_views
 	for corner in $(VIEW_CORNERS); do cp $(1)/final.$$corner.spef $(1)/views/$(TOP).$$corner.spef; done
 endef
 
-views: $(BUILD)/final.gds views_b views_eco
+# Release 1.0.1: revisions A and B. The ECO databases have their own target, so that neither revision's
+# views wait for a release 1.1 stage.
+.PHONY: views_a views_eco
+views: views_a views_b
+
+views_a: $(BUILD)/final.gds
 	$(call build_views,$(BUILD))
 
 # Release 1.1: the views of both ECO databases, each with its cells moved against its release 1.0 start.
-.PHONY: views_eco
 views_eco: $(ECO1_A)/final.gds $(ECO1_B)/final.gds
 	$(call build_views,$(ECO1_A))
 	START_DB=$(BUILD)/final.odb FINAL_DB=$(ECO1_A)/final.odb REPORT=$(ECO1_A)/views/$(TOP).moved_cells.rpt \
@@ -317,16 +321,21 @@ feed_points_b: $(B_BUILD)/route.odb
 SIGNOFF_ARGS ?=
 SIGNOFF_LOCK := build/signoff.lock
 
-.PHONY: signoff_a signoff_b signoff_eco signoff_eco_a signoff_eco_b release
+.PHONY: signoff_a signoff_b signoff_eco signoff_eco_a signoff_eco_b release release_eco
 
 # A release run compares its figures with runs/signoff.csv and refuses to write it, so the record comes from
-# make signoff SIGNOFF_ARGS=--record first.
-release: $(BUILD)/final.gds $(B_BUILD)/final.gds $(ECO1_A)/final.gds $(ECO1_B)/final.gds
-	@status=0; \
-	for config in bistre_mcc bistre_mcc_b bistre_mcc_eco1 bistre_mcc_b_eco1; do \
+# make signoff SIGNOFF_ARGS=--record first. Release 1.0.1 and release 1.1 each have a target of their own.
+release_runs = @status=0; \
+	for config in $(1); do \
 	    flock $(SIGNOFF_LOCK) signoff run signoff/$$config.toml -j $(THREADS) --release || status=1; \
 	done; \
 	exit $$status
+
+release: $(BUILD)/final.gds $(B_BUILD)/final.gds
+	$(call release_runs,bistre_mcc bistre_mcc_b)
+
+release_eco: $(ECO1_A)/final.gds $(ECO1_B)/final.gds
+	$(call release_runs,bistre_mcc_eco1 bistre_mcc_b_eco1)
 
 signoff: signoff_a signoff_b signoff_eco_a signoff_eco_b
 	@cat $(BUILD)/signoff.result $(B_BUILD)/signoff.result $(ECO1_A)/signoff.result $(ECO1_B)/signoff.result

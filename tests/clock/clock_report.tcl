@@ -50,8 +50,10 @@ if {[catch {
 }
 
 # PARASITICS
-# A routed database is extracted with the platform's rules, which hold one process corner, so the corner
-# shows only in the cell delays. A database without wires gets the placement estimate.
+# A routed database is extracted as sign-off extracts it, by the flow's own extraction in a session of its own,
+# and its capacitance is scaled for the corner as in the flow's settings. The typical corner keeps the nominal
+# value. The nominal SPEF is kept beside the database's checksum, so that the other corners reuse it. A
+# database without wires gets the placement estimate.
 set routed_nets 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -61,14 +63,41 @@ foreach net [[ord::get_db_block] getNets] {
 set build [setting CLOCK_BUILD build/clock]
 if {[catch {
     if {$routed_nets > 0} {
-        set rules $platform/rcx_patterns.rules
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $rules
         file mkdir $build
+        set nominal $build/nominal.spef
+        set checksum [lindex [exec sha256sum $database] 0]
+        set kept ""
+        if {[file exists $nominal] && [file exists $nominal.sha256]} {
+            set channel [open $nominal.sha256]
+            set kept [string trim [read $channel]]
+            close $channel
+        }
+        if {$kept ne $checksum} {
+            file delete -force $nominal $nominal.sha256
+            exec env EXTRACT_DB=$database EXTRACT_SPEF=$nominal.part THREADS=[setting THREADS 4] \
+                openroad -no_init -no_splash -exit -log $build/extract.log flow/extract.tcl > /dev/null
+            file rename -force $nominal.part $nominal
+            set channel [open $nominal.sha256 w]
+            puts $channel $checksum
+            close $channel
+        }
+
+        set scale 1.0
+        if {[dict exists $extraction_scale $corner]} {
+            set scale [dict get $extraction_scale $corner]
+        }
+        set channel [open $nominal]
+        set text [read $channel]
+        close $channel
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+            error "$nominal has no capacitance unit of 1 PF"
+        }
         set spef $build/$corner.spef
-        write_spef $spef
+        set channel [open $spef w]
+        puts -nonewline $channel $text
+        close $channel
         read_spef $spef
-        set parasitics "extracted from $routed_nets routed nets with [file tail $rules]"
+        set parasitics "extracted from $routed_nets routed nets as sign-off extracts them, capacitance scaled by $scale"
     } else {
         estimate_parasitics -placement
         set parasitics "estimated from placement, no net is routed"

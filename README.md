@@ -47,7 +47,6 @@ Open items and known weaknesses. Apart from release 1.1's, none of them is a mis
 
 - Two builds of release 1.0's scripts differed from the clock tree on, by a few picoseconds. The cause was the clock tree's split order, now fixed; a clean build of 63fab9b then matched release 1.0's at every stage (record "Repeatability of revision A's build"). A second build of release 1.0.1 gave the same databases at every stage of both revisions (run `repeat_101`).
 - In B the quadratic targets of a few correlator gates that join logic on both sides of `u_asc0` fall over the macro, and legalization puts them up to 400 um apart. The ECO buffers those nets (B's setup went from -1.558 ns before it to +0.248 ns).
-- `make release` also runs the release 1.1 configurations, which are not built, so the release runs of release 1.0.1 ran by hand in the build's checkout (record "Release 1.0.1").
 - Release 1.1's ECO is not signed off on either revision. No ECO database has passed the timing ECO stage, and `make signoff` with the ECO has not run: A's edit stage has not finished its detailed route, and B's timing ECO, whose first round takes 3.5 to 4 hours at 7 threads to its routed checkpoint and over 1.5 hours more for its antennas, has not ended (record "Release 1.1 ECO"). `eco_patch.py` chooses the patch on random patterns and proves each patched register input with yosys before placement; sign-off's comparison with the RTL passed on A's ECO netlist.
 - The timing ECO's round 2 still held one router thread for 9 minutes in one test (record "Detailed routes of the timing ECO").
 
@@ -88,10 +87,12 @@ The sign-off command `signoff` is required; only its verdict SIGNOFF PASS signs 
 make synth floorplan pdn global_place place scan cts groute route eco final   # revision A, stage by stage, into build/flow
 make revision_b                                # revision B from A's final database, into build/flow_b
 make -j2 signoff SIGNOFF_ARGS=--record         # both revisions to GDS, the sign-off command and the own checks on each
-make release                                   # the release runs of both configurations, after a recorded make signoff
+make release                                   # release 1.0.1's release runs of both revisions, after a recorded make signoff
+make release_eco                               # release 1.1's release runs of both ECO databases
 make check_floorplan check_four_state check_reset check_scan_shift check_clock check_strip_place   # own checks
 make own_checks_final own_checks_final_b       # own checks on each revision's final database and netlist
 make views                                     # hand-off views of both revisions into build/flow/views and build/flow_b/views
+make views_eco                                 # release 1.1's views of both ECO databases
 make eco1_source                               # release 1.1: the patch applied to a copy, with its case files
 make eco1 signoff_eco                          # release 1.1: the ECO on both revisions' final databases and its sign-off
 make feed_points feed_points_b                 # rewrite the feed points of each grid in signoff/
