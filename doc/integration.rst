@@ -45,17 +45,17 @@ The north pins sit at y 1,587.24 um in revision A and at y 1,530.54 um in revisi
 Clock
 -----
 
-The clock enters at ``clk`` on the south edge. The insertion delay from ``clk`` to the block's sinks, SRAM clock pins included, is given below for the neighbours' balancing. The figures are the project's own clock check on each final database of release 1.0 with its extracted wires, counting every sink.
+The clock enters at ``clk`` on the south edge. The insertion delay from ``clk`` to the block's sinks, SRAM clock pins included, is given below for the neighbours' balancing. The figures are the project's own clock check on each final database of release 1.0.1, extracted as sign-off extracts it, counting every sink (run record "Clock check at sign-off's parasitics").
 
 =========  =========================  =========================
 Corner     Revision A (ns)            Revision B (ns)
 =========  =========================  =========================
-slow       1.951 to 2.522             1.950 to 2.522
-typical    1.298 to 1.624             1.297 to 1.621
-fast       0.932 to 1.135             0.932 to 1.133
+slow       2.013 to 2.557             2.014 to 2.558
+typical    1.305 to 1.624             1.305 to 1.623
+fast       0.906 to 1.097             0.906 to 1.094
 =========  =========================  =========================
 
-The smallest insertion is at the SRAM clock pins, which the tree clocks about 0.3 ns ahead of the registers that drive them. The port registers sit near the mean arrival, and the port budgets count from it. Skew within the block is 0.572 ns (A) and 0.573 ns (B) at the slow corner by the own check, against the 0.6 ns limit.
+The smallest insertion is at the SRAM clock pins, which the tree clocks about 0.3 ns ahead of the registers that drive them. The port registers sit near the mean arrival, and the port budgets count from it. Skew within the block is 0.543 ns (A) and 0.545 ns (B) at the slow corner by the own check, against the 0.6 ns limit.
 
 Power
 -----
@@ -84,6 +84,6 @@ Scan uses eight chains with ``scan_mode`` held high for the whole test and ``sca
 Release 1.1
 -----------
 
-Release 1.1 changes the phase estimate of both revisions (interface note, "Phase estimate") by a functional ECO on each release 1.0 final database. Its sign-off configurations keep the pins, their order, the outline and the clock tree of release 1.0, so the pin table and the outline above hold unchanged, and a neighbour's placement of the block stays as it was. The clock tree keeps its cells, connections and wires, but the new signal wires beside it add coupling. On A's routed ECO database before the timing ECO, the own clock check read 1.975 to 2.590 ns at the slow corner, against 1.951 to 2.522 ns above (run record "Release 1.1 ECO"). Release 1.1's insertion delays will come from its own clock check on the final databases. The patch adds no register, so the scan chains keep their length and order. ``make views_eco`` writes the same set of views for both ECO databases into ``build/flow_eco1/views`` and ``build/flow_b_eco1/views``, each with its list of cells moved against its release 1.0 start.
+Release 1.1 changes the phase estimate of both revisions (interface note, "Phase estimate") by a functional ECO on each release 1.0 final database. Its sign-off configurations keep the pins, their order, the outline and the clock tree of release 1.0, so the pin table and the outline above hold unchanged, and a neighbour's placement of the block stays as it was. The clock tree keeps its cells, connections and wires, but the new signal wires beside it add coupling. On A's routed ECO database before the timing ECO, the own clock check, which then extracted at nominal capacitance, read 1.975 to 2.590 ns at the slow corner, against 1.959 to 2.524 ns for release 1.0.1's database at that extraction (run records "Release 1.1 ECO" and "Clock check at sign-off's parasitics"). Release 1.1's insertion delays will come from its own clock check on the final databases. The patch adds no register, so the scan chains keep their length and order. ``make views_eco`` writes the same set of views for both ECO databases into ``build/flow_eco1/views`` and ``build/flow_b_eco1/views``, each with its list of cells moved against its release 1.0 start.
 
 The new logic lies inside the phase estimator, whose paths start and end at its own registers, so the timing arcs of the ports are not expected to change beyond the repair's effect on shared nets. The insertion delay and the timing models of release 1.1 are not given here yet, because its final databases have not been signed off. They come from the project's clock check and ``make views_eco`` on those databases.

@@ -15,7 +15,7 @@ Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound 
 
 ## Targets and results
 
-Figures come from release 1.0.1 (`release_1_0_1_a`, `release_1_0_1_b`). Clock figures are sign-off's unless marked as the project's own `check_clock`.
+Figures come from release 1.0.1 (`release_1_0_1_a`, `release_1_0_1_b`). Clock figures are sign-off's unless marked as the project's own `check_clock`, which extracts as sign-off does (run `clk_signoff_101` on release 1.0.1's databases, record "Clock check at sign-off's parasitics").
 
 | Target | Specification | Revision A | Revision B | State |
 |---|---|---|---|---|
@@ -24,11 +24,11 @@ Figures come from release 1.0.1 (`release_1_0_1_a`, `release_1_0_1_b`). Clock fi
 | Hold | 50 ps uncertainty, every corner | +0.027 ns (func and bist, fast); +0.048 ns (scan_shift, fast) | +0.032 ns (func and bist, fast); +0.047 ns (scan_shift, fast) | met |
 | Zone throughput | 4,096 cycles per zone | 4,096 | 4,096 | met |
 | Zone latency | at most 53 cycles | 33 | 33 | met |
-| Insertion delay | at most 3.0 ns at every sink, SRAM clock pins included | own check 2.524 ns largest (slow) | own check 2.524 ns largest (slow) | met |
-| Skew | within 0.6 ns | 0.363 ns sign-off; own check 0.566 ns (slow, every sink) | 0.366 ns sign-off; own check 0.565 ns (slow, every sink) | met |
+| Insertion delay | at most 3.0 ns at every sink, SRAM clock pins included | own check 2.557 ns largest (slow) | own check 2.558 ns largest (slow) | met |
+| Skew | within 0.6 ns | 0.363 ns sign-off; own check 0.543 ns (slow, every sink) | 0.366 ns sign-off; own check 0.545 ns (slow, every sink) | met |
 | Clock slew | 150 ps | 69.0 ps largest | 74.1 ps largest | met |
 | Outline and utilization | about 1.6 to 1 at 50%; die at most 4,060,000 um2 | 2,532.96 by 1,587.60 um (4,021,327 um2), 49.6% | 2,532.96 by 1,530.90 um (3,877,708 um2), 55.2%; about 56% planned | met |
-| Moved cells (B) | at most 15% of A's standard cells | | 739 moved and 0 removed by sign-off (1.5%); 756 by the project's own count, which includes the moved diodes | met |
+| Moved cells (B) | at most 15% of A's standard cells | | 739 moved and 0 removed by sign-off (1.5%); 756 by the project's own count after the strip's placement, which includes the moved diodes; 769 in B's hand-off list, final database against A's (run `views_101`) | met |
 | Signal and supply layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal above Metal5 | no signal above Metal5 | met |
 | Routing | no violation | 0 router violations, 2.823 m of wire, 317,963 vias | 0 router violations, 2.822 m of wire, 320,701 vias | met |
 | DRC, LVS, antennas | none | 0 DRC markers (main rules), LVS clean with the SRAMs as black boxes, no antenna violation | 0 DRC markers (main rules), LVS clean with the SRAMs as black boxes, no antenna violation | met |
