@@ -45,6 +45,8 @@ Sign-off and views on the same databases
 
 ``make signoff_a signoff_b SIGNOFF_ARGS=--record THREADS=6`` of ed2b649 then ran on those databases (runs ``rebuild_101_a`` and ``rebuild_101_b``). Both gave SIGNOFF PASS, and every figure that they wrote to ``runs/signoff.csv`` equals release 1.0.1's, so the file did not change. The own checks passed on both, the new clock check among them (the clock check took 92 s on A).
 
+``make release THREADS=6`` of c06e8aa, which now runs release 1.0.1's two configurations alone, then gave SIGNOFF PASS in the release run of each (run ``release_101_make``; A: 30 checks passed, 17 of 17 figures equal to the record; B: 31 passed, 18 of 18).
+
 ``make views`` of ed2b649 now builds revisions A and B alone, and it wrote both revisions' views from those databases (run ``views_101``), each timing model in a session of its own corner. ``clk`` to ``fp_valid`` in the functional model reads 3.072 to 4.400 ns over its load table at the slow corner and 1.297 to 1.840 ns at the fast one. B's list of moved cells, its final database against A's, counts 769 of 47,803 standard cells moved (1.61%), none removed, 14 resized and 84 added, where sign-off's frozen comparison counts 739 moved and the strip's placement 756 (record "Release 1.0.1"). The view's list counts every cell of A's final database that B holds at another place or orientation, the diodes and the cells that B's antenna repair and timing ECO moved after the strip's placement included.
 
 Not run

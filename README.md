@@ -6,7 +6,7 @@ Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound 
 |---|---|
 | ![Routed layout of revision A, release 1.0](runs/layout_a_1_0.png) | ![Routed layout of revision B, release 1.0](runs/layout_b_1_0.png) |
 
-**Release 1.0.1, figures from a clean build of commit 0d2de9e: revisions A and B are signed off, with SIGNOFF PASS in the recorded and the release run of each, and every own script passes on both.** Release 1.0.1 is release 1.0's design (same RTL, constraints and sign-off configurations) built with two flow fixes that change its databases: the clock tree splits its fanout in name order, since a sort of object handles made two builds of one commit differ (record "Repeatability of revision A's build"), and the timing ECO keeps the diode nets' wires and takes the clock roots' spacing rule off while it routes, which cut its detailed routes' violations from thousands to the touched nets (record "Detailed routes of the timing ECO"). A clean clone ran `make -j2 signoff_a signoff_b SIGNOFF_ARGS=--record THREADS=8`, and `signoff run --release` then ran on both configurations in the same checkout (runs `release_1_0_1_a` and `release_1_0_1_b`, record "Release 1.0.1"). Revision A is the full outline. Revision B is the same netlist on an outline 56.7 um shorter, made by a script on A's final database (`flow/revision_b.tcl`), with its own configuration `signoff/bistre_mcc_b.toml` under the same limits. Release 1.0's figures are kept in the release history below. `signoff/pending` holds only release 1.1's misses.
+**Release 1.0.1, figures from a clean build of commit 0d2de9e: revisions A and B are signed off, with SIGNOFF PASS in the recorded and the release run of each, and every own script passes on both.** Release 1.0.1 is release 1.0's design (same RTL, constraints and sign-off configurations) built with two flow fixes that change its databases: the clock tree splits its fanout in name order, since a sort of object handles made two builds of one commit differ (record "Repeatability of revision A's build"), and the timing ECO keeps the diode nets' wires and takes the clock roots' spacing rule off while it routes, which cut its detailed routes' violations from thousands to the touched nets (record "Detailed routes of the timing ECO"). A clean clone ran `make -j2 signoff_a signoff_b SIGNOFF_ARGS=--record THREADS=8`, and `signoff run --release` then ran on both configurations in the same checkout (runs `release_1_0_1_a` and `release_1_0_1_b`, record "Release 1.0.1"). The same databases, built again, gave SIGNOFF PASS in the recorded and the release runs again after the own clock check moved to sign-off's parasitics, with every recorded figure unchanged (runs `rebuild_101_a`, `rebuild_101_b` and `release_101_make`, record "Clock check at sign-off's parasitics"). Revision A is the full outline. Revision B is the same netlist on an outline 56.7 um shorter, made by a script on A's final database (`flow/revision_b.tcl`), with its own configuration `signoff/bistre_mcc_b.toml` under the same limits. Release 1.0's figures are kept in the release history below. `signoff/pending` holds only release 1.1's misses.
 
 **Release 1.1 is not signed off.** It normalizes the correlation sum ahead of the phase estimator's CORDIC (interface note, "Phase estimate"), as a functional ECO on each revision's release 1.0.1 database: the patch in `eco/`, `flow/eco_patch.py` and `flow/functional_eco.tcl`, with the configurations `signoff/bistre_mcc_eco1.toml` and `signoff/bistre_mcc_b_eco1.toml`. Its patched RTL passes the bench, the new weak-echo case included. The record "Release 1.1 ECO" gives every run.
 
