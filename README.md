@@ -11,7 +11,7 @@ Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound 
 **Release 1.1 is not signed off.** It normalizes the correlation sum ahead of the phase estimator's CORDIC (interface note, "Phase estimate"), as a functional ECO on each revision's release 1.0.1 database: the patch in `eco/`, `flow/eco_patch.py` and `flow/functional_eco.tcl`, with the configurations `signoff/bistre_mcc_eco1.toml` and `signoff/bistre_mcc_b_eco1.toml`. Its patched RTL passes the bench, the new weak-echo case included. The record "Release 1.1 ECO" gives every run.
 
 - Revision A. The patch (1,801 new cells, 9 removed) has no room near the phase estimator. Placed in a window of free rows in V1 it routes clean, but its nets go around the column: sign-off of that database, finished without the timing ECO, read -17.233 ns of setup at the slow corner and failed hold, slew, capacitance and the clocks, while it passed the comparison with the patched RTL, all 24 gate-level runs, DRC, LVS, antennas, the frozen pins, outline and clock tree, the IR drop and the goal of at most 956 displaced cells (run `eco1_best_a`). Four placements in the channel's gaps were tried, and their detailed routes jam in the block around the estimator, where the release's own wires are densest. The best went from 30,334 to 1,755 violations in eleven iterations before it was stopped (run `eco1_pins_a`). These misses stand in `signoff/pending`.
-- Revision B. The patch lands in the channel's gaps, and the edit stage routes clean, with antennas, at -6.081 ns of setup before the timing ECO and hold met (run `eco1_res_b`). Its netlist passes all 24 gate-level runs (run `eco1_gatesim_b`). The timing ECO keeps release 1.0's cells locked, and its first round repairs setup to -0.050 ns and routes the whole database again, to 0 violations in 33 iterations, the same in three runs at 7 threads (`eco1_full_b`, `eco1_repeat_b`, `eco1_ckpt_b`). The third saved the round's routed checkpoint, from which `ECO_RESUME` goes on, but its antenna repair was still routing (3 violations after 11 iterations) when the run ended, so B's final stage and its sign-off have not yet been seen.
+- Revision B. The patch lands in the channel's gaps, and the edit stage routes clean, with antennas, at -6.081 ns of setup before the timing ECO and hold met (run `eco1_res_b`). Its netlist passes all 24 gate-level runs (run `eco1_gatesim_b`). The timing ECO keeps release 1.0's cells locked, and its first round repairs setup to -0.050 ns and routes the whole database again, to 0 violations in 33 iterations, the same in three runs at 7 threads (`eco1_full_b`, `eco1_repeat_b`, `eco1_ckpt_b`). The third saved the round's routed checkpoint, from which `ECO_RESUME` goes on, but its antenna repair was still routing (3 violations after 11 iterations) when the run ended, and that build folder was not kept. Built again by `make eco1_b` from release 1.0.1's databases, the edit and antenna stages gave the same routes (run `eco1_make_b`), and the timing ECO was still in its first round when the runs ended, so B's final stage and its sign-off have not yet been seen. From a clean checkout B's ECO takes about eleven hours at 8 threads.
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ Open items and known weaknesses. Apart from release 1.1's, none of them is a mis
 
 - Two builds of release 1.0's scripts differed from the clock tree on, by a few picoseconds. The cause was the clock tree's split order, now fixed; a clean build of 63fab9b then matched release 1.0's at every stage (record "Repeatability of revision A's build"). A second build of release 1.0.1 gave the same databases at every stage of both revisions (run `repeat_101`).
 - In B the quadratic targets of a few correlator gates that join logic on both sides of `u_asc0` fall over the macro, and legalization puts them up to 400 um apart. The ECO buffers those nets (B's setup went from -1.558 ns before it to +0.248 ns).
-- Release 1.1's ECO is not signed off on either revision. No ECO database has passed the timing ECO stage, and `make signoff` with the ECO has not run: A's edit stage has not finished its detailed route, and B's timing ECO, whose first round takes 3.5 to 4 hours at 7 threads to its routed checkpoint and over 1.5 hours more for its antennas, has not ended (record "Release 1.1 ECO"). `eco_patch.py` chooses the patch on random patterns and proves each patched register input with yosys before placement; sign-off's comparison with the RTL passed on A's ECO netlist.
+- Release 1.1's ECO is not signed off on either revision. No ECO database has passed the timing ECO stage, and `make signoff` with the ECO has not run: A's edit stage has not finished its detailed route, and B's timing ECO, whose first round takes 3.5 to 4 hours at 7 threads to its routed checkpoint and over 1.5 hours more for its antennas, has not ended (record "Release 1.1 ECO"). Repair on the global route in B's edit stage (`ECO_ROUTE_REPAIR`) reached -0.044 ns on the estimate, but its legalization failed on one new buffer (run `eco1_rrep_b`). `eco_patch.py` chooses the patch on random patterns and proves each patched register input with yosys before placement; sign-off's comparison with the RTL passed on A's ECO netlist.
 - The timing ECO's round 2 still held one router thread for 9 minutes in one test (record "Detailed routes of the timing ECO").
 
 ## Release history
