@@ -289,8 +289,9 @@ proc legalize_changes {before reach} {
 # DIODES
 # The timer counts antenna diodes as loads, and repair_design then splits nets whose other loads are within the
 # fanout limit. The first ECO put a size-1 buffer on a rotator register with 5 loads and 4 diodes, which cost
-# 0.66 ns. So the diodes leave their nets while the repair runs, and each returns to the net of the pin that
-# it stands beside.
+# 0.66 ns. So the diodes leave their nets while the repair runs, and each returns to the net of the input pin
+# nearest to it. Pin positions are compared, not cell origins, since an SRAM's origin lies hundreds of microns
+# from the pin that its diode protects.
 proc detach_diodes {} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -298,12 +299,13 @@ proc detach_diodes {} {
         set diode [$inst findITerm A]
         set net [$diode getNet]
         if {$net eq "NULL"} continue
-        lassign [$inst getLocation] x y
+        lassign [$diode getAvgXY] found x y
         set nearest ""
         set distance ""
         foreach iterm [$net getITerms] {
-            if {$iterm eq $diode || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-            lassign [[$iterm getInst] getLocation] pin_x pin_y
+            if {$iterm eq $diode || ![$iterm isInputSignal]
+                    || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+            lassign [$iterm getAvgXY] found pin_x pin_y
             set here [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
             if {$distance eq "" || $here < $distance} {
                 set distance $here
