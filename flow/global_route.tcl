@@ -66,8 +66,9 @@ global_route -start_incremental
 # SRAM INPUT DIODES
 # The SRAM views leave out the macro's own wire behind each input, which takes up to 41% of the antenna limit,
 # so check_antennas passed an address net that read 222 against 200 in the GDS. Every macro input therefore
-# gets a diode in the first row in front of its pin. They come after the repairs, so that no buffer stands
-# between a diode and its pin.
+# gets a diode in the first row in front of its pin, except the tied ones, whose tie cell's drain (0.30 or
+# 0.39 um2) protects them from Metal1 up. The diodes come after the repairs, so that no buffer stands between
+# a diode and its pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -79,6 +80,13 @@ foreach macro [macro_instances] {
     set box [$macro getBBox]
     foreach iterm [$macro getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set tied 0
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {$tied} continue
         lassign [$iterm getAvgXY] found x y
         if {!$found} {
             error "[$macro getName]/[[$iterm getMTerm] getName] has no pin shape"
