@@ -353,7 +353,7 @@ signoff_eco_a: $(ECO1_A)/final.gds
 	@status=PASS; \
 	flock $(SIGNOFF_LOCK) signoff run signoff/bistre_mcc_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=FAIL; \
 	echo "$$status signoff bistre_mcc_eco1" > $(ECO1_A)/signoff.result; \
-	$(MAKE) --no-print-directory own_checks_final FINAL_DB=$(ECO1_A)/final.odb FINAL_NETLIST=$(ECO1_A)/final.v \
+	$(MAKE) --no-print-directory own_checks_final FINAL_DB=$(ECO1_A)/final.odb FINAL_NETLIST=$(ECO1_A)/final.v FINAL_GDS=$(ECO1_A)/final.gds \
 	    FINAL_CHECKS_BUILD=build/checks_eco1 RESET_DESIGN=$(ECO1_SRC)/design.json PLANNED_CELLS=$(ECO1_PLANNED_CELLS) && echo "PASS own_checks_final $(ECO1_A)" >> $(ECO1_A)/signoff.result \
 	    || echo "FAIL own_checks_final $(ECO1_A)" >> $(ECO1_A)/signoff.result
 
@@ -361,7 +361,7 @@ signoff_eco_b: $(ECO1_B)/final.gds
 	@status=PASS; \
 	flock $(SIGNOFF_LOCK) signoff run signoff/bistre_mcc_b_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=FAIL; \
 	echo "$$status signoff bistre_mcc_b_eco1" > $(ECO1_B)/signoff.result; \
-	$(MAKE) --no-print-directory own_checks_final_b FINAL_DB_B=$(ECO1_B)/final.odb FINAL_NETLIST_B=$(ECO1_B)/final.v \
+	$(MAKE) --no-print-directory own_checks_final_b FINAL_DB_B=$(ECO1_B)/final.odb FINAL_NETLIST_B=$(ECO1_B)/final.v FINAL_GDS_B=$(ECO1_B)/final.gds \
 	    FINAL_CHECKS_BUILD_B=build/checks_eco1_b RESET_DESIGN=$(ECO1_SRC)/design.json PLANNED_CELLS=$(ECO1_PLANNED_CELLS) && echo "PASS own_checks_final_b $(ECO1_B)" >> $(ECO1_B)/signoff.result \
 	    || echo "FAIL own_checks_final_b $(ECO1_B)" >> $(ECO1_B)/signoff.result
 
@@ -389,3 +389,4 @@ include tests/clock/clock.mk
 include tests/reset/reset.mk
 include tests/signoff.mk
 include tests/strip_place/strip_place.mk
+include tests/antenna/antenna.mk

@@ -1,6 +1,7 @@
 FINAL_DB ?= build/flow/final.odb
 FINAL_NETLIST ?= build/flow/final.v
 FINAL_CHECKS_BUILD ?= build/checks_final
+FINAL_GDS ?= build/flow/final.gds
 
 .PHONY: own_checks_final
 
@@ -18,6 +19,7 @@ own_checks_final:
 	$(call final_check,check_reset_netlist FINAL_NETLIST=$(FINAL_NETLIST) RESET_BUILD=$(FINAL_CHECKS_BUILD)/reset) \
 	$(call final_check,check_clock CTS_DB=$(FINAL_DB) CLOCK_BUILD=$(FINAL_CHECKS_BUILD)/clock) \
 	$(call final_check,check_floorplan PLACED_DB=$(FINAL_DB) CHECKS_BUILD=$(FINAL_CHECKS_BUILD)) \
+	$(call final_check,check_antennas_gds ANTENNA_GDS=$(FINAL_GDS) ANTENNA_BUILD=$(FINAL_CHECKS_BUILD)/antenna) \
 	if [ -n "$$failed" ]; then echo "FAIL own_checks_final:$$failed"; exit 1; fi; \
 	echo "PASS own_checks_final: $(FINAL_DB) and $(FINAL_NETLIST)"
 
@@ -27,6 +29,7 @@ own_checks_final:
 FINAL_DB_B ?= build/flow_b/final.odb
 FINAL_NETLIST_B ?= build/flow_b/final.v
 FINAL_CHECKS_BUILD_B ?= build/checks_final_b
+FINAL_GDS_B ?= build/flow_b/final.gds
 
 .PHONY: own_checks_final_b check_floorplan_b
 
@@ -46,5 +49,6 @@ own_checks_final_b:
 	$(call final_check,check_reset_netlist FINAL_NETLIST=$(FINAL_NETLIST_B) RESET_BUILD=$(FINAL_CHECKS_BUILD_B)/reset) \
 	$(call final_check,check_clock CTS_DB=$(FINAL_DB_B) CLOCK_BUILD=$(FINAL_CHECKS_BUILD_B)/clock) \
 	$(call final_check,check_floorplan_b) \
+	$(call final_check,check_antennas_gds ANTENNA_GDS=$(FINAL_GDS_B) ANTENNA_BUILD=$(FINAL_CHECKS_BUILD_B)/antenna) \
 	if [ -n "$$failed" ]; then echo "FAIL own_checks_final_b:$$failed"; exit 1; fi; \
 	echo "PASS own_checks_final_b: $(FINAL_DB_B) and $(FINAL_NETLIST_B)"
