@@ -2,6 +2,9 @@ ANTENNA_GDS ?= build/flow/final.gds
 ANTENNA_BUILD ?= build/checks/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
+# The deck opens its report relative to its own folder, so every path given to it is absolute.
+ANTENNA_DIR = $(abspath $(ANTENNA_BUILD))
+
 .PHONY: antenna_deck check_antennas_case check_antennas_gds
 
 # STRICT ANTENNA DECK
@@ -20,8 +23,8 @@ antenna_deck:
 check_antennas_case: antenna_deck
 	klayout -b -r tests/cases/antenna_long_wire.py -rd out=$(ANTENNA_BUILD)/long_wire.gds
 	@rm -f $(ANTENNA_BUILD)/long_wire.lyrdb
-	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(ANTENNA_BUILD)/long_wire.gds -rd topcell=antenna_long_wire \
-		-rd report=$(ANTENNA_BUILD)/long_wire.lyrdb > $(ANTENNA_BUILD)/long_wire.log 2>&1
+	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(ANTENNA_DIR)/long_wire.gds -rd topcell=antenna_long_wire \
+		-rd report=$(ANTENNA_DIR)/long_wire.lyrdb > $(ANTENNA_BUILD)/long_wire.log 2>&1
 	@echo "check_antennas_case: expecting a failure on tests/cases/antenna_long_wire.py"
 	@! python3 tests/antenna/antenna_report.py $(ANTENNA_BUILD)/long_wire.lyrdb > $(ANTENNA_BUILD)/long_wire.rpt
 	@grep -q '^FAIL Ant.b_Metal3 at .*: ratio 249.0' $(ANTENNA_BUILD)/long_wire.rpt \
@@ -32,7 +35,7 @@ check_antennas_case: antenna_deck
 check_antennas_gds: check_antennas_case
 	@test -f $(ANTENNA_GDS) || { echo "FAIL antennas: no $(ANTENNA_GDS)"; exit 1; }
 	@rm -f $(ANTENNA_BUILD)/layout.lyrdb
-	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(ANTENNA_GDS) -rd topcell=$(TOP) \
-		-rd report=$(ANTENNA_BUILD)/layout.lyrdb > $(ANTENNA_BUILD)/layout.log 2>&1
+	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(TOP) \
+		-rd report=$(ANTENNA_DIR)/layout.lyrdb > $(ANTENNA_BUILD)/layout.log 2>&1
 	python3 tests/antenna/antenna_report.py $(ANTENNA_BUILD)/layout.lyrdb > $(ANTENNA_BUILD)/layout.rpt; \
 		status=$$?; cat $(ANTENNA_BUILD)/layout.rpt; exit $$status
