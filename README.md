@@ -8,6 +8,8 @@ Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound 
 
 **Release 1.0.1, figures from a clean build of commit 0d2de9e: revisions A and B are signed off, with SIGNOFF PASS in the recorded and the release run of each, and every own script passes on both.** Release 1.0.1 is release 1.0's design (same RTL, constraints and sign-off configurations) built with two flow fixes that change its databases: the clock tree splits its fanout in name order, since a sort of object handles made two builds of one commit differ (record "Repeatability of revision A's build"), and the timing ECO keeps the diode nets' wires and takes the clock roots' spacing rule off while it routes, which cut its detailed routes' violations from thousands to the touched nets (record "Detailed routes of the timing ECO"). A clean clone ran `make -j2 signoff_a signoff_b SIGNOFF_ARGS=--record THREADS=8`, and `signoff run --release` then ran on both configurations in the same checkout (runs `release_1_0_1_a` and `release_1_0_1_b`, record "Release 1.0.1"). The same databases, built again, gave SIGNOFF PASS in the recorded and the release runs again after the own clock check moved to sign-off's parasitics, with every recorded figure unchanged (runs `rebuild_101_a`, `rebuild_101_b` and `release_101_make`, record "Clock check at sign-off's parasitics"). Revision A is the full outline. Revision B is the same netlist on an outline 56.7 um shorter, made by a script on A's final database (`flow/revision_b.tcl`), with its own configuration `signoff/bistre_mcc_b.toml` under the same limits. Release 1.0's figures are kept in the release history below. `signoff/pending` holds only release 1.1's misses.
 
+**Antennas at the SRAM inputs.** Release 1.0.1's GDS breaks the antenna rule on one net in each revision, which sign-off's antennas check does not report: measured on the GDS with the macros' own metal and gates, the net into `u_corr0_0.u_macro/A_BIST_ADDR[7]` reads 222 on Metal3 against 200. The SRAM views' own wire behind an input takes up to 41% of the limit, and the flow's checks count none of it. The flow now puts a diode in front of every untied SRAM input after the global route's repairs, and a stricter copy of the kit's antenna deck runs on the final GDS as an own check (`make check_antennas_gds`, record "Antennas at the SRAM inputs"). Revision A built with the diodes (run `antenna_a`) meets its timing in the flow's own figures (+0.801 ns setup, +0.028 ns hold at the fast corner, 49,071 cells), but the new check still finds one gate over the limit: inside `u_asc1.u_macro` under the `A_ADDR[10]` and `A_BIST_ADDR[10]` pins, at 231.1 from Metal4 up, because the route leaves the pin by a long Metal4 run and meets its diode only on Metal5. Revision B was not built with the fix. So the committed flow does not yet give a layout that passes, and neither revision is signed off against this rule. Release 1.0.1's databases are still the ones described below, built by the flow before this change.
+
 **Release 1.1 is not signed off.** It normalizes the correlation sum ahead of the phase estimator's CORDIC (interface note, "Phase estimate"), as a functional ECO on each revision's release 1.0.1 database: the patch in `eco/`, `flow/eco_patch.py` and `flow/functional_eco.tcl`, with the configurations `signoff/bistre_mcc_eco1.toml` and `signoff/bistre_mcc_b_eco1.toml`. Its patched RTL passes the bench, the new weak-echo case included. The record "Release 1.1 ECO" gives every run.
 
 - Revision A. The patch (1,801 new cells, 9 removed) has no room near the phase estimator. Placed in a window of free rows in V1 it routes clean, but its nets go around the column: sign-off of that database, finished without the timing ECO, read -17.233 ns of setup at the slow corner and failed hold, slew, capacitance and the clocks, while it passed the comparison with the patched RTL, all 24 gate-level runs, DRC, LVS, antennas, the frozen pins, outline and clock tree, the IR drop and the goal of at most 956 displaced cells (run `eco1_best_a`). Four placements in the channel's gaps were tried, and their detailed routes jam in the block around the estimator, where the release's own wires are densest. The best went from 30,334 to 1,755 violations in eleven iterations before it was stopped (run `eco1_pins_a`). These misses stand in `signoff/pending`.
@@ -31,7 +33,7 @@ Figures come from release 1.0.1 (`release_1_0_1_a`, `release_1_0_1_b`). Clock fi
 | Moved cells (B) | at most 15% of A's standard cells | | 739 moved and 0 removed by sign-off (1.5%); 756 by the project's own count after the strip's placement, which includes the moved diodes; 769 in B's hand-off list, final database against A's (run `views_101`) | met |
 | Signal and supply layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no signal above Metal5 | no signal above Metal5 | met |
 | Routing | no violation | 0 router violations, 2.823 m of wire, 317,963 vias | 0 router violations, 2.822 m of wire, 320,701 vias | met |
-| DRC, LVS, antennas | none | 0 DRC markers (main rules), LVS clean with the SRAMs as black boxes, no antenna violation | 0 DRC markers (main rules), LVS clean with the SRAMs as black boxes, no antenna violation | met |
+| DRC, LVS, antennas | none | 0 DRC markers (main rules), LVS clean with the SRAMs as black boxes, no antenna violation in sign-off; one net at 222 against 200 on Metal3 in the GDS with the macros' own wire counted | 0 DRC markers (main rules), LVS clean with the SRAMs as black boxes, no antenna violation in sign-off; the same net at 222 | missed in release 1.0.1; fixed in the flow, see the open items |
 | Static IR drop | 36 mV per rail | 1.18 mV (0.10%) at 660 and 670 feed points, 53.2 mW | 1.28 mV (0.11%) at 660 and 670 feed points, 53.2 mW | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss | met |
 | Gate-level simulation | bench passes on both netlists | passes | passes | met |
@@ -41,10 +43,11 @@ Figures come from release 1.0.1 (`release_1_0_1_a`, `release_1_0_1_b`). Clock fi
 
 The design is flat, so flat timing across a hierarchy does not apply. The specification's estimate of 30,000 cells was low, and the plan derives the size from the synthesized units and the cells that the flow adds (48,300 placed cells at `CORR_WIDTH` 10, the narrowest accepted width). The locked limits give 60,000 cells, which sign-off's size check uses. DRC ran the kit's main rules, without density and without the extra rules. The SRAMs' timing comes from the kit's Liberty views at each corner.
 
-The project's own scripts ran in the same make on each revision's final database and netlist (`make own_checks_final`, `make own_checks_final_b`): the scan shift simulation passes through all eight chains, the four-state simulation finds no unknown control output after reset, the reset run passes from four random start states, the clock check passes insertion, skew and clock slew at every corner, and the floorplan check passes utilization, the size against the plan and every placement target, with B's outline and no cell above B's edge.
+The project's own scripts ran in the same make on each revision's final database and netlist (`make own_checks_final`, `make own_checks_final_b`): the scan shift simulation passes through all eight chains, the four-state simulation finds no unknown control output after reset, the reset run passes from four random start states, the clock check passes insertion, skew and clock slew at every corner, and the floorplan check passes utilization, the size against the plan and every placement target, with B's outline and no cell above B's edge. The antenna check on the GDS came later and did not run on release 1.0.1's GDS.
 
-Open items and known weaknesses. Apart from release 1.1's, none of them is a miss of a target:
+Open items and known weaknesses. Apart from release 1.1's and the antennas at the SRAM inputs, none of them is a miss of a target:
 
+- Sign-off's antennas check counts no metal inside a macro, and it passed release 1.0.1's GDS of both revisions with the net into `u_corr0_0.u_macro/A_BIST_ADDR[7]` at 222 against 200. The own check `check_antennas_gds` stands in for it, on a copy of the kit's deck that counts a driver or diode only from the metal that joins it. A cumulative ratio up to 220 stands, as the customer allows. The row `antennas_in_macros` in `signoff/pending` keeps this open. On revision A with the diodes it fails on one gate at 231.1 (run `antenna_a`), and revision B has not been built with them (record "Antennas at the SRAM inputs").
 - Two builds of release 1.0's scripts differed from the clock tree on, by a few picoseconds. The cause was the clock tree's split order, now fixed; a clean build of 63fab9b then matched release 1.0's at every stage (record "Repeatability of revision A's build"). A second build of release 1.0.1 gave the same databases at every stage of both revisions (run `repeat_101`).
 - In B the quadratic targets of a few correlator gates that join logic on both sides of `u_asc0` fall over the macro, and legalization puts them up to 400 um apart. The ECO buffers those nets (B's setup went from -1.558 ns before it to +0.248 ns).
 - Release 1.1's ECO is not signed off on either revision. No ECO database has passed the timing ECO stage, and `make signoff` with the ECO has not run: A's edit stage has not finished its detailed route, and B's timing ECO, whose first round takes 3.5 to 4 hours at 7 threads to its routed checkpoint and over 1.5 hours more for its antennas, has not ended (record "Release 1.1 ECO"). Repair on the global route in B's edit stage (`ECO_ROUTE_REPAIR`) reached -0.044 ns on the estimate, but its legalization failed on one new buffer (run `eco1_rrep_b`). `eco_patch.py` chooses the patch on random patterns and proves each patched register input with yosys before placement; sign-off's comparison with the RTL passed on A's ECO netlist.
@@ -72,7 +75,7 @@ The RTL was frozen at commit 0605380, and the first full pass to GDS was built f
 | `constraints/` | SDC for the modes `func`, `scan_shift` and `bist` |
 | `flow/` | Tcl flow: synthesis, floorplan, power grid, placement, scan stitching, clock trunk and tree, global and detailed routing, ECO, final views, GDS stream, feed points, layout picture, revision B's script with its placement and moved-cell count, and the functional ECO of release 1.1 |
 | `eco/` | the patch of release 1.1 to the RTL, model, tests and testbench, applied by make to a copy in `build/eco1/src` |
-| `tests/` | the project's own checks: four-state and reset simulations, floorplan and scan targets, scan shift, clock insertion, skew and slew, the strip placement's arithmetic, each also on the final database and netlist where it applies |
+| `tests/` | the project's own checks: four-state and reset simulations, floorplan and scan targets, scan shift, clock insertion, skew and slew, the strip placement's arithmetic, antenna ratios on the GDS with the macros' own wire, each also on the final database, netlist or GDS where it applies |
 | `signoff/` | sign-off configurations of both revisions, the locked limits, the feed points and the open items |
 | `doc/` | plan, interface, design review and integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -91,6 +94,7 @@ make release                                   # release 1.0.1's release runs of
 make release_eco                               # release 1.1's release runs of both ECO databases
 make check_floorplan check_four_state check_reset check_scan_shift check_clock check_strip_place   # own checks
 make own_checks_final own_checks_final_b       # own checks on each revision's final database and netlist
+make check_antennas_gds ANTENNA_GDS=build/flow/final.gds   # antenna ratios on a GDS, over half an hour
 make views                                     # hand-off views of both revisions into build/flow/views and build/flow_b/views
 make views_eco                                 # release 1.1's views of both ECO databases
 make eco1_source                               # release 1.1: the patch applied to a copy, with its case files
