@@ -6,7 +6,7 @@ Bistre-MCC is the motion-compensated compounding engine of a cardiac ultrasound 
 |---|---|
 | ![Routed layout of revision A, release 1.0](runs/layout_a_1_0.png) | ![Routed layout of revision B, release 1.0](runs/layout_b_1_0.png) |
 
-**Release 1.0.1, figures from a clean build of commit 0d2de9e: revisions A and B are signed off, with SIGNOFF PASS in the recorded and the release run of each, and every own script passes on both.** Release 1.0.1 is release 1.0's design (same RTL, constraints and sign-off configurations) built with two flow fixes that change its databases: the clock tree splits its fanout in name order, since a sort of object handles made two builds of one commit differ (record "Repeatability of revision A's build"), and the timing ECO keeps the diode nets' wires and takes the clock roots' spacing rule off while it routes, which cut its detailed routes' violations from thousands to the touched nets (record "Detailed routes of the timing ECO"). A clean clone ran `make -j2 signoff_a signoff_b SIGNOFF_ARGS=--record THREADS=8`, and `signoff run --release` then ran on both configurations in the same checkout (runs `release_1_0_1_a` and `release_1_0_1_b`, record "Release 1.0.1"). The same databases, built again, gave SIGNOFF PASS in the recorded and the release runs again after the own clock check moved to sign-off's parasitics, with every recorded figure unchanged (runs `rebuild_101_a`, `rebuild_101_b` and `release_101_make`, record "Clock check at sign-off's parasitics"). Revision A is the full outline. Revision B is the same netlist on an outline 56.7 um shorter, made by a script on A's final database (`flow/revision_b.tcl`), with its own configuration `signoff/bistre_mcc_b.toml` under the same limits. Release 1.0's figures are kept in the release history below. `signoff/pending` holds only release 1.1's misses.
+**Release 1.0.1, figures from a clean build of commit 0d2de9e: revisions A and B are signed off, with SIGNOFF PASS in the recorded and the release run of each, and every own script passes on both.** Release 1.0.1 is release 1.0's design (same RTL, constraints and sign-off configurations) built with two flow fixes that change its databases: the clock tree splits its fanout in name order, since a sort of object handles made two builds of one commit differ (record "Repeatability of revision A's build"), and the timing ECO keeps the diode nets' wires and takes the clock roots' spacing rule off while it routes, which cut its detailed routes' violations from thousands to the touched nets (record "Detailed routes of the timing ECO"). A clean clone ran `make -j2 signoff_a signoff_b SIGNOFF_ARGS=--record THREADS=8`, and `signoff run --release` then ran on both configurations in the same checkout (runs `release_1_0_1_a` and `release_1_0_1_b`, record "Release 1.0.1"). The same databases, built again, gave SIGNOFF PASS in the recorded and the release runs again after the own clock check moved to sign-off's parasitics, with every recorded figure unchanged (runs `rebuild_101_a`, `rebuild_101_b` and `release_101_make`, record "Clock check at sign-off's parasitics"). Revision A is the full outline. Revision B is the same netlist on an outline 56.7 um shorter, made by a script on A's final database (`flow/revision_b.tcl`), with its own configuration `signoff/bistre_mcc_b.toml` under the same limits. Release 1.0's figures are kept in the release history below. `signoff/pending` holds release 1.1's misses and the antennas at the SRAM inputs.
 
 **Antennas at the SRAM inputs.** Release 1.0.1's GDS breaks the antenna rule on one net in each revision, which sign-off's antennas check does not report: measured on the GDS with the macros' own metal and gates, the net into `u_corr0_0.u_macro/A_BIST_ADDR[7]` reads 222 on Metal3 against 200. The SRAM views' own wire behind an input takes up to 41% of the limit, and the flow's checks count none of it. The flow now puts a diode in front of every untied SRAM input after the global route's repairs, and a stricter copy of the kit's antenna deck runs on the final GDS as an own check (`make check_antennas_gds`, record "Antennas at the SRAM inputs"). Revision A built with the diodes (run `antenna_a`) meets its timing in the flow's own figures (+0.801 ns setup, +0.028 ns hold at the fast corner, 49,071 cells), but the new check still finds one gate over the limit: inside `u_asc1.u_macro` under the `A_ADDR[10]` and `A_BIST_ADDR[10]` pins, at 231.1 from Metal4 up, because the route leaves the pin by a long Metal4 run and meets its diode only on Metal5. Revision B was not built with the fix. So the committed flow does not yet give a layout that passes, and neither revision is signed off against this rule. Release 1.0.1's databases are still the ones described below, built by the flow before this change.
 
