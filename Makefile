@@ -119,13 +119,13 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 
 # ROUTING
 $(BUILD)/groute.stamp: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/global_route.tcl flow/fanout.tcl)
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/global_route.tcl flow/sram_diodes.tcl flow/fanout.tcl)
 
 $(BUILD)/groute.odb: $(BUILD)/groute.stamp
 	$(call limit,groute) $(OPENROAD) -log $(BUILD)/logs/groute.log flow/global_route.tcl
 
 $(BUILD)/route.stamp: $(BUILD)/groute.odb FORCE
-	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/detail_route.tcl)
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/detail_route.tcl flow/sram_diodes.tcl)
 
 $(BUILD)/route.odb: $(BUILD)/route.stamp
 	$(call limit,route) $(OPENROAD) -log $(BUILD)/logs/route.log flow/detail_route.tcl
@@ -134,7 +134,7 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 # Rounds of repair on the routed database, each on an extraction made as sign-off makes it, with unchanged
 # cells locked and the touched nets routed again. The views come from its database.
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/clock_rules.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/sram_diodes.tcl flow/clock_rules.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	$(call limit,eco) $(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl
@@ -168,13 +168,13 @@ $(B_BUILD)/shrink.odb: $(B_BUILD)/shrink.stamp
 	BUILD=$(B_BUILD) START_DB=$(BUILD)/final.odb $(call limit,shrink) $(OPENROAD) -log $(B_BUILD)/logs/shrink.log flow/revision_b.tcl
 
 $(B_BUILD)/route.stamp: $(B_BUILD)/shrink.odb FORCE
-	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/antennas.tcl flow/clock_rules.tcl)
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/antennas.tcl flow/sram_diodes.tcl flow/clock_rules.tcl)
 
 $(B_BUILD)/route.odb: $(B_BUILD)/route.stamp
 	BUILD=$(B_BUILD) ANTENNA_STAGE=shrink $(call limit,antennas) $(OPENROAD) -log $(B_BUILD)/logs/route.log flow/antennas.tcl
 
 $(B_BUILD)/eco.stamp: $(B_BUILD)/route.odb FORCE
-	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/clock_rules.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
+	$(call stamp,$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/sram_diodes.tcl flow/clock_rules.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
 
 $(B_BUILD)/eco.odb: $(B_BUILD)/eco.stamp
 	BUILD=$(B_BUILD) $(call limit,eco) $(OPENROAD) -log $(B_BUILD)/logs/eco.log flow/eco.tcl
@@ -242,13 +242,13 @@ $(1)/edit.odb: $(1)/edit.stamp
 		$$(call limit,edit) $(OPENROAD) -log $(1)/logs/edit.log flow/functional_eco.tcl
 
 $(1)/route.stamp: $(1)/edit.odb FORCE
-	$$(call stamp,$$< $(FLOW_FILES) $(SDC_FILES) flow/antennas.tcl flow/clock_rules.tcl)
+	$$(call stamp,$$< $(FLOW_FILES) $(SDC_FILES) flow/antennas.tcl flow/sram_diodes.tcl flow/clock_rules.tcl)
 
 $(1)/route.odb: $(1)/route.stamp
 	BUILD=$(1) ANTENNA_STAGE=edit $$(call limit,antennas) $(OPENROAD) -log $(1)/logs/route.log flow/antennas.tcl
 
 $(1)/eco.stamp: $(1)/route.odb FORCE
-	$$(call stamp,$$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/clock_rules.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
+	$$(call stamp,$$< $(FLOW_FILES) $(SDC_FILES) flow/eco.tcl flow/sram_diodes.tcl flow/clock_rules.tcl flow/extract.tcl flow/fanout.tcl flow/clock_trunk.tcl)
 
 $(1)/eco.odb: $(1)/eco.stamp
 	BUILD=$(1) RELEASE_DB=$(2)/final.odb $$(call limit,eco_functional) $(OPENROAD) -log $(1)/logs/eco.log flow/eco.tcl

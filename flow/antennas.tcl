@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/sram_diodes.tcl
 
 # The port budgets count from the mean clock arrival only once the tree is built.
 set ::clock_tree_built 1
@@ -45,6 +46,10 @@ for {set round 1} {$round <= 3} {incr round} {
     global_connect
     detailed_route -output_drc $reports/antennas.drc.rpt -verbose 1
 }
+
+# SRAM INPUTS
+set left [mend_sram_antennas antennas]
+puts "SRAM inputs above the threshold after the repair: $left"
 
 estimate_parasitics -placement
 report_checks -scenes [get_scenes slow] -path_delay max -group_path_count 5 -fields {slew cap fanout} \

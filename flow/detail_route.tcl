@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/sram_diodes.tcl
 
 # The port budgets count from the mean clock arrival only once the tree is built.
 set ::clock_tree_built 1
@@ -47,6 +48,10 @@ for {set round 1} {$round <= 3} {incr round} {
     global_connect
     detailed_route -output_drc $reports/route.drc.rpt -verbose 1
 }
+
+# SRAM INPUTS
+set left [mend_sram_antennas route]
+puts "SRAM inputs above the threshold after the repair: $left"
 check_antennas -report_file $reports/route.antennas.rpt
 
 save_stage route

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/sram_diodes.tcl
 
 # The port budgets count from the mean clock arrival only once the tree is built.
 set ::clock_tree_built 1
@@ -563,6 +564,8 @@ proc mend_antennas {round} {
         detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
         write_checkpoint $round
     }
+    puts "eco round $round: SRAM inputs above the threshold after the repair: [mend_sram_antennas eco.$round]"
+    write_checkpoint $round
 }
 
 # ROUNDS

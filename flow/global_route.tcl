@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/sram_diodes.tcl
 
 # The port budgets count from the mean clock arrival only once the tree is built.
 set ::clock_tree_built 1
@@ -64,47 +65,11 @@ repair_timing -hold -hold_margin 0.12
 global_route -start_incremental
 
 # SRAM INPUT DIODES
-# The SRAM views leave out the macro's own wire behind each input, which takes up to 41% of the antenna limit,
-# so check_antennas passed an address net that read 222 against 200 in the GDS. Every macro input therefore
-# gets a diode in the first row in front of its pin, except the tied ones, whose tie cell's drain (0.30 or
-# 0.39 um2) protects them from Metal1 up. The diodes come after the repairs, so that no buffer stands between
-# a diode and its pin.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_width [$diode_master getWidth]
-set diode_height [$diode_master getHeight]
-set halo [expr {round($pin_halo * $dbu)}]
-set macro_diodes 0
-foreach macro [macro_instances] {
-    set box [$macro getBBox]
-    foreach iterm [$macro getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set tied 0
-        foreach other [[$iterm getNet] getITerms] {
-            if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-                set tied 1
-            }
-        }
-        if {$tied} continue
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-            error "[$macro getName]/[[$iterm getMTerm] getName] has no pin shape"
-        }
-        if {$y - [$box yMin] < [$box yMax] - $y} {
-            set y [expr {[$box yMin] - $halo - $diode_height}]
-        } else {
-            set y [expr {[$box yMax] + $halo}]
-        }
-        set diode [odb::dbInst_create $block $diode_master macro_diode_$macro_diodes]
-        $diode setLocation [expr {$x - $diode_width / 2}] $y
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect [$iterm getNet]
-        incr macro_diodes
-    }
-}
-puts "SRAM input diodes: $macro_diodes"
-detailed_placement
+# Every macro input gets a diode in the first row in front of its pin, except the tied ones, whose tie cell's
+# drain (0.30 or 0.39 um2) protects them from Metal1 up. The diodes come after the repairs, so that no buffer
+# stands between a diode and its pin.
+set diodes [place_sram_diodes [sram_untied_inputs] 0]
+puts "SRAM input diodes: [llength $diodes]"
 tee -append -file $reports/groute.log {global_route -end_incremental -allow_congestion -verbose}
 check_placement -verbose -report_file_name $reports/groute.check_placement.rpt
 global_connect
