@@ -45,17 +45,17 @@ The north pins sit at y 1,587.24 um in revision A and at y 1,530.54 um in revisi
 Clock
 -----
 
-The clock enters at ``clk`` on the south edge. The insertion delay from ``clk`` to the block's sinks, SRAM clock pins included, is given below for the neighbours' balancing. The figures are the project's own clock check on each final database of release 1.0.1, extracted as sign-off extracts it, counting every sink (run record "Clock check at sign-off's parasitics").
+The clock enters at ``clk`` on the south edge. The insertion delay from ``clk`` to the block's sinks, SRAM clock pins included, is given below for the neighbours' balancing. The figures are the project's own clock check on each final database of release 1.0.2, extracted as sign-off extracts it, counting every sink (runs ``antenna2_a`` and ``antenna2_b``).
 
 =========  =========================  =========================
 Corner     Revision A (ns)            Revision B (ns)
 =========  =========================  =========================
-slow       2.013 to 2.557             2.014 to 2.558
-typical    1.305 to 1.624             1.305 to 1.623
-fast       0.906 to 1.097             0.906 to 1.094
+slow       2.032 to 2.551             2.050 to 2.551
+typical    1.314 to 1.606             1.335 to 1.607
+fast       0.910 to 1.081             0.923 to 1.081
 =========  =========================  =========================
 
-The smallest insertion is at the SRAM clock pins, which the tree clocks about 0.3 ns ahead of the registers that drive them. The port registers sit near the mean arrival, and the port budgets count from it. Skew within the block is 0.543 ns (A) and 0.545 ns (B) at the slow corner by the own check, against the 0.6 ns limit.
+The smallest insertion is at the SRAM clock pins, which the tree clocks about 0.3 ns ahead of the registers that drive them. The port registers sit near the mean arrival, and the port budgets count from it. Skew within the block is 0.519 ns (A) and 0.501 ns (B) at the slow corner by the own check, against the 0.6 ns limit.
 
 Power
 -----
@@ -64,7 +64,7 @@ The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps running north to south,
 
 The drop analysis assumes that the chip's TopMetal2 straps run east to west over the block, one ``VDD`` and one ``VSS`` strap every 151.2 um, with the ``VSS`` strap half a pitch above the ``VDD`` strap, and that each crossing with a TopMetal1 strap of the same net is a via array that holds the supply. Both revisions keep ten crossings per strap, 660 for ``VDD`` and 670 for ``VSS``, written by ``make feed_points`` and ``make feed_points_b``. A chip grid with a wider pitch must be checked again with its own crossings.
 
-The chip's drop limit is shared between the levels, since their drops add. The block's share is 36 mV (3% of 1.2 V) per rail at those crossings, and sign-off measured 1.18 mV (A) and 1.26 mV (B) at the workload's power of 53.2 mW and 53.3 mW. The chip's grid down to the crossings takes the rest.
+The chip's drop limit is shared between the levels, since their drops add. The block's share is 36 mV (3% of 1.2 V) per rail at those crossings, and sign-off measured 1.18 mV (A) and 1.28 mV (B) in release 1.0.2, at the workload's power of 53.3 mW in both. The chip's grid down to the crossings takes the rest.
 
 Timing models
 -------------

@@ -183,7 +183,7 @@ We plan 48,300 placed cells at width 10, within 1,000 either way:
 - 5,327 cells came out the same to within one cell in the third and fourth routed passes (``signoff_third``, 50,161 cells, and ``signoff_fourth``): the repair after placement, the scan-enable tree and the tree builder's own buffers and dummy loads.
 - 2,779 cells follow the flow's settings: hold buffers, our clock buffers and pads, later repair, scan links, splits and diodes. They grew by 252 from the third to the fourth pass, 227 of them hold buffers, when the hold margin at global route went from 0.05 to 0.12 ns.
 
-The tolerance covers hold repair using its whole budget of 1,300 delay cells together with one more change of the size seen between the two passes, and it stays below the step of one bit of ``CORR_WIDTH`` (about 1,450 placed cells). At width 12 we expect about 51,100 placed cells, an estimate without a layout. The flow also puts a diode at each of the SRAMs' 1,296 untied inputs, which this figure predates. With them revision A placed 49,071 cells (run ``antenna_a``), inside the tolerance. The floorplan check compares the routed database with this figure. Release 1.1's functional ECO adds 1,801 cells and removes 9, so its databases are held to 50,100 within the same tolerance.
+The tolerance covers hold repair using its whole budget of 1,300 delay cells together with one more change of the size seen between the two passes, and it stays below the step of one bit of ``CORR_WIDTH`` (about 1,450 placed cells). At width 12 we expect about 51,100 placed cells, an estimate without a layout. The flow also puts a diode at each of the SRAMs' 1,296 untied inputs, and one more at any input that the route leaves above 140 with the macro's own wire counted, which this figure predates. With them revision A placed 49,076 cells and revision B 49,149 in release 1.0.2 (runs ``antenna2_a`` and ``antenna2_b``), inside the tolerance. The floorplan check compares the routed database with this figure. Release 1.1's functional ECO adds 1,801 cells and removes 9, so its databases are held to 50,100 within the same tolerance.
 
 The first estimate had the flops right (about 4,500 against 4,374) but gave the rest of the logic 24,200 cells, where the two rotators alone take 18,096 and the phase estimator 4,436. It also left out every cell that the flow adds apart from 1,300 hold cells: the tie cells, the clock tree and the repair and scan buffers.
 

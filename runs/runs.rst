@@ -117,6 +117,9 @@ release_101_make  c06e8aa  release run   +0.824     0.00       +0.027 (fast)  0 
 eco1_make_b       ea084cc  ECO 1 edit    -3.447     not kept   not run        0         0 (router)  B by make, same routes
 eco1_rrep_b       ea084cc  ECO 1 place   -0.044     not kept   not run        0         not run     GR repair; DPL-0036 on 1
 antenna_a         812482f  final         +0.801     0.00       +0.028 (fast)  0         0 (router)  49,071 cells, 1,557 diodes
+sram_try_a        812482f  detail route  not timed  not timed  not timed      not read  0 (router)  A_ADDR[9] 230.8 to 62.0
+antenna2_a        b25bc9a  sign-off      +0.801     0.00       +0.040 (fast)  0         0           705,626 / 49,076
+antenna2_b        b25bc9a  sign-off      +0.405     0.00       +0.040 (fast)  0         0           706,273 / 49,149
 ================  =======  ============  =========  =========  =============  ========  ==========  ==========================
 
-The clock tree runs time func with propagated clocks and placement parasitics, and the global route run with global-route parasitics. From ``groute_rc`` on, the estimates use wire capacitance fitted to sign-off's extraction, and the runs from ``groute_rc`` to ``groute_nowire`` are in the record "Wire capacitance and the two new register stages". ``route_second`` and ``signoff_second`` ran as one ``make signoff`` from a clean checkout (record "Second routed pass, from a clean checkout"); ``groute_final`` is its global route. The runs from ``groute_pipe3`` to ``groute_pipe`` are in the record "Pipelined multipliers, a new outline and the BIST gate-level failure"; they ran with uncommitted flow changes on top of the named commit, each of which is in commit e326575, and ``groute_pipe`` is its flow. ``groute_third``, ``route_third`` and ``signoff_third`` ran as one ``make signoff`` from a clean checkout of e326575 (record "Third routed pass, from a clean checkout"). ``signoff_fourth`` is one ``make signoff`` from a clean checkout of 8fce665, and ``signoff_eco`` the ECO stage and sign-off on that build (record "Fourth routed pass and its ECO"). The detailed route and ECO rows are the flow's own timing with the platform's nominal extraction, and the sign-off row is the command's, with its slow-corner wires. ``route_chan`` was routed before its global and detailed route read the port budgets with the tree built (``runs/route.rst``). The ``cts_trunk`` run used the earlier floorplan of ``place_repair``. The runs between ``place_repair`` and ``place_chan`` are in the record "Routing capacity of the channels". The runs from ``eco_trial`` on are in the record "Closure of revision A". ``eco_trial`` ran the ECO stage on the routed database of ``signoff_fourth``. ``groute_fifth`` and ``route_fifth`` are the flow of 552845e without its tie sharing, with the ECO stage of 754c9c5 and a sign-off run on its views. ``groute_sixth`` and ``signoff_sixth`` ran as one ``make signoff`` from a clean clone of 97385c7, whose ECO and extraction scripts were brought to fb31120 before those stages ran. ``signoff_seventh`` is one ``make signoff`` from a clean clone of ec56337, the first with SIGNOFF PASS. From ``eco_trial`` on, the ECO rows are the flow's own extraction made as sign-off makes it. ``revision_b_first`` is revision B built by its script from the final database of ``signoff_seventh`` and signed off under a copy of its configuration that points at that build (record "Revision B from A's final database"). ``release_1_0_a`` and ``release_1_0_b`` are release 1.0, both revisions built from one checkout (record "Release 1.0"). ``repeat_a`` is a clean clone of 63fab9b built to its ECO stage and compared stage by stage with release 1.0's build, and ``ecofix`` the timing ECO stage with its route fixes on that build's routed database (records "Repeatability of revision A's build" and "Detailed routes of the timing ECO"). ``eco1_edit_a``, ``eco1_edit_b`` and ``eco1_edit_a3`` are the functional ECO of release 1.1 on the release 1.0 databases, stopped in their detailed route, with setup on the placement estimate (record "Release 1.1 ECO"). ``release_1_0_1_a`` and ``release_1_0_1_b`` are release 1.0.1, both revisions built from one clean clone of 0d2de9e (record "Release 1.0.1"). ``eco1_taps_a``, ``eco1_d04_a`` and ``eco1_d035_a`` are attempts 10, 17 and 18 of the record "Release 1.1 ECO" on release 1.0's database of A, with the global route's overflow under the flow's reserves for the first two and under the ECO's for the third; ``eco1_a`` and ``eco1_b`` are the functional ECO stage as committed on release 1.0.1's databases, run by make in that build's checkout, and the ``eco1_ant`` runs the same with its antenna repair on the global route, stopped in their detailed route (DRC column: the router's violations when stopped). ``eco1_clock_a`` and ``eco1_clock_b`` route the clock nets again too; A's ECO row is the extraction before its first round, which was stopped in its detailed route. ``eco1_gr_clock``, ``eco1_gr_it10`` and ``eco1_gr_it50`` are global routes alone of A's placed ECO database, the last two at 1 thread. ``repeat_101`` is a second build of release 1.0.1 from a clean clone, compared stage by stage (record "Repeatability of revision A's build"); its row gives the flow's own figures after A's ECO round. ``eco1_gatesim_b`` is sign-off's gate-level group on the netlist of B's placed ECO database (record "Release 1.1 ECO"). ``eco1_keep2_b`` is B's edit stage by make until its time limit, ``eco1_adjgr_a`` a global route alone and ``eco1_adj_a`` the edit stage by its scripts on A with B's reserves, and ``eco1_try_b`` the placement of an uncommitted trial patch on B's database (record "Release 1.1 ECO"). ``eco1_keepsta_a`` is the extraction of ``eco1_keep_a``'s routed edit database as the timing ECO stage makes it, and ``eco1_grtargets_a`` to ``eco1_gr_b5flow`` are global routes alone of placed ECO databases, each with its placement estimate's repair, outside make (same record). ``eco1_targets_a`` and ``eco1_res_b`` are the edit stage by make in release 1.0.1's checkout, and ``eco1_spread_a`` the edit stage by its scripts outside make; their WNS is the placement estimate's, and ``eco1_res_b``'s route row is the timing ECO stage's extraction after the antenna stage (same record). ``eco_same_a`` is release 1.0.1's timing ECO of A run again with a later script. ``eco1_lock_b``, ``eco1_lockres_b``, ``eco1_full_b``, ``eco1_repeat_b`` and ``eco1_ckpt_b`` are the timing ECO stage by its scripts outside make on ``eco1_res_b``'s routed database, and ``eco1_pins_a`` and ``eco1_wires_a`` the edit stage by its scripts (the latter's WNS and TNS are its repair's, before the failed legalization); the first two ran with parts of commit 212668f (the locked release cells, then its reserves as well), and their WNS, TNS and hold are the first round's repair on the extraction before legalization, with the incremental global route reported congested (same record). ``rebuild_101_a`` and ``rebuild_101_b`` are release 1.0.1's databases built again from a clean worktree of ea084cc and signed off by ``make signoff_a signoff_b`` of ed2b649, ``clk_nominal_101`` and ``clk_signoff_101`` the own clock check before and after it extracted as sign-off does, ``views_101`` ``make views`` on those databases, ``release_101_make`` the release runs of both configurations by ``make release`` of c06e8aa, ``sta1651_101`` a read of A's round-0 extraction into its routed database with the diodes connected, ``eco1_make_b`` B's edit and antenna stages by ``make eco1_b`` on those databases, and ``eco1_rrep_b`` B's edit stage with ``ECO_ROUTE_REPAIR`` outside make, whose WNS is the global route's estimate after repair (records "Clock check at sign-off's parasitics" and "Release 1.1 ECO"). ``antenna_a`` is revision A built with a diode at every untied SRAM input, its WNS and hold the flow's own after the timing ECO (record "Antennas at the SRAM inputs").
+The clock tree runs time func with propagated clocks and placement parasitics, and the global route run with global-route parasitics. From ``groute_rc`` on, the estimates use wire capacitance fitted to sign-off's extraction, and the runs from ``groute_rc`` to ``groute_nowire`` are in the record "Wire capacitance and the two new register stages". ``route_second`` and ``signoff_second`` ran as one ``make signoff`` from a clean checkout (record "Second routed pass, from a clean checkout"); ``groute_final`` is its global route. The runs from ``groute_pipe3`` to ``groute_pipe`` are in the record "Pipelined multipliers, a new outline and the BIST gate-level failure"; they ran with uncommitted flow changes on top of the named commit, each of which is in commit e326575, and ``groute_pipe`` is its flow. ``groute_third``, ``route_third`` and ``signoff_third`` ran as one ``make signoff`` from a clean checkout of e326575 (record "Third routed pass, from a clean checkout"). ``signoff_fourth`` is one ``make signoff`` from a clean checkout of 8fce665, and ``signoff_eco`` the ECO stage and sign-off on that build (record "Fourth routed pass and its ECO"). The detailed route and ECO rows are the flow's own timing with the platform's nominal extraction, and the sign-off row is the command's, with its slow-corner wires. ``route_chan`` was routed before its global and detailed route read the port budgets with the tree built (``runs/route.rst``). The ``cts_trunk`` run used the earlier floorplan of ``place_repair``. The runs between ``place_repair`` and ``place_chan`` are in the record "Routing capacity of the channels". The runs from ``eco_trial`` on are in the record "Closure of revision A". ``eco_trial`` ran the ECO stage on the routed database of ``signoff_fourth``. ``groute_fifth`` and ``route_fifth`` are the flow of 552845e without its tie sharing, with the ECO stage of 754c9c5 and a sign-off run on its views. ``groute_sixth`` and ``signoff_sixth`` ran as one ``make signoff`` from a clean clone of 97385c7, whose ECO and extraction scripts were brought to fb31120 before those stages ran. ``signoff_seventh`` is one ``make signoff`` from a clean clone of ec56337, the first with SIGNOFF PASS. From ``eco_trial`` on, the ECO rows are the flow's own extraction made as sign-off makes it. ``revision_b_first`` is revision B built by its script from the final database of ``signoff_seventh`` and signed off under a copy of its configuration that points at that build (record "Revision B from A's final database"). ``release_1_0_a`` and ``release_1_0_b`` are release 1.0, both revisions built from one checkout (record "Release 1.0"). ``repeat_a`` is a clean clone of 63fab9b built to its ECO stage and compared stage by stage with release 1.0's build, and ``ecofix`` the timing ECO stage with its route fixes on that build's routed database (records "Repeatability of revision A's build" and "Detailed routes of the timing ECO"). ``eco1_edit_a``, ``eco1_edit_b`` and ``eco1_edit_a3`` are the functional ECO of release 1.1 on the release 1.0 databases, stopped in their detailed route, with setup on the placement estimate (record "Release 1.1 ECO"). ``release_1_0_1_a`` and ``release_1_0_1_b`` are release 1.0.1, both revisions built from one clean clone of 0d2de9e (record "Release 1.0.1"). ``eco1_taps_a``, ``eco1_d04_a`` and ``eco1_d035_a`` are attempts 10, 17 and 18 of the record "Release 1.1 ECO" on release 1.0's database of A, with the global route's overflow under the flow's reserves for the first two and under the ECO's for the third; ``eco1_a`` and ``eco1_b`` are the functional ECO stage as committed on release 1.0.1's databases, run by make in that build's checkout, and the ``eco1_ant`` runs the same with its antenna repair on the global route, stopped in their detailed route (DRC column: the router's violations when stopped). ``eco1_clock_a`` and ``eco1_clock_b`` route the clock nets again too; A's ECO row is the extraction before its first round, which was stopped in its detailed route. ``eco1_gr_clock``, ``eco1_gr_it10`` and ``eco1_gr_it50`` are global routes alone of A's placed ECO database, the last two at 1 thread. ``repeat_101`` is a second build of release 1.0.1 from a clean clone, compared stage by stage (record "Repeatability of revision A's build"); its row gives the flow's own figures after A's ECO round. ``eco1_gatesim_b`` is sign-off's gate-level group on the netlist of B's placed ECO database (record "Release 1.1 ECO"). ``eco1_keep2_b`` is B's edit stage by make until its time limit, ``eco1_adjgr_a`` a global route alone and ``eco1_adj_a`` the edit stage by its scripts on A with B's reserves, and ``eco1_try_b`` the placement of an uncommitted trial patch on B's database (record "Release 1.1 ECO"). ``eco1_keepsta_a`` is the extraction of ``eco1_keep_a``'s routed edit database as the timing ECO stage makes it, and ``eco1_grtargets_a`` to ``eco1_gr_b5flow`` are global routes alone of placed ECO databases, each with its placement estimate's repair, outside make (same record). ``eco1_targets_a`` and ``eco1_res_b`` are the edit stage by make in release 1.0.1's checkout, and ``eco1_spread_a`` the edit stage by its scripts outside make; their WNS is the placement estimate's, and ``eco1_res_b``'s route row is the timing ECO stage's extraction after the antenna stage (same record). ``eco_same_a`` is release 1.0.1's timing ECO of A run again with a later script. ``eco1_lock_b``, ``eco1_lockres_b``, ``eco1_full_b``, ``eco1_repeat_b`` and ``eco1_ckpt_b`` are the timing ECO stage by its scripts outside make on ``eco1_res_b``'s routed database, and ``eco1_pins_a`` and ``eco1_wires_a`` the edit stage by its scripts (the latter's WNS and TNS are its repair's, before the failed legalization); the first two ran with parts of commit 212668f (the locked release cells, then its reserves as well), and their WNS, TNS and hold are the first round's repair on the extraction before legalization, with the incremental global route reported congested (same record). ``rebuild_101_a`` and ``rebuild_101_b`` are release 1.0.1's databases built again from a clean worktree of ea084cc and signed off by ``make signoff_a signoff_b`` of ed2b649, ``clk_nominal_101`` and ``clk_signoff_101`` the own clock check before and after it extracted as sign-off does, ``views_101`` ``make views`` on those databases, ``release_101_make`` the release runs of both configurations by ``make release`` of c06e8aa, ``sta1651_101`` a read of A's round-0 extraction into its routed database with the diodes connected, ``eco1_make_b`` B's edit and antenna stages by ``make eco1_b`` on those databases, and ``eco1_rrep_b`` B's edit stage with ``ECO_ROUTE_REPAIR`` outside make, whose WNS is the global route's estimate after repair (records "Clock check at sign-off's parasitics" and "Release 1.1 ECO"). ``antenna_a`` is revision A built with a diode at every untied SRAM input, its WNS and hold the flow's own after the timing ECO. ``sram_try_a`` is the repair of SRAM inputs by ``flow/sram_diodes.tcl``, run outside make on ``antenna_a``'s ECO database, and ``antenna2_a`` and ``antenna2_b`` are both revisions built with it by ``make revision_b`` in a clean worktree of b25bc9a and signed off with ``--record`` (record "Antennas at the SRAM inputs").
