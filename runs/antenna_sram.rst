@@ -60,7 +60,7 @@ The slacks of ``antenna_a`` are the flow's own, on its extraction made as sign-o
 
     PASS antennas: no item over 220 in 31 categories of .../layout.lyrdb, 0 stand
 
-Sign-off with ``--record`` gave SIGNOFF PASS on both configurations, 28 checks passed on A and 29 on B, and the release runs (``signoff run --release``) gave SIGNOFF PASS with 29 passed on each, their record check within 2% of the new figures. All ran in the worktree, which has no lock folder beside it, so the lock check was not applicable there. B moved 746 cells and removed none (1.5%) by sign-off's count, and 808 by the project's own count after the strip's placement. ``make own_checks_final`` and ``make own_checks_final_b`` passed every check on both: scan shift, four-state, reset, clock, floorplan and the strict deck. The hand-off views were made by ``make views``, and B's list of moved cells, final database against A's, holds 815 (1.66%). The final stage's pictures of both layouts are ``runs/layout_a_1_0_2.png`` and ``runs/layout_b_1_0_2.png``.
+Sign-off with ``--record`` gave SIGNOFF PASS on both configurations, 28 checks passed on A and 29 on B, and the release runs (``signoff run --release``) gave SIGNOFF PASS with 29 passed on A and 30 on B, their record check within 2% of the new figures. All ran in the worktree, which has no lock folder beside it, so the lock check was not applicable there. B moved 746 cells and removed none (1.5%) by sign-off's count, and 808 by the project's own count after the strip's placement. ``make own_checks_final`` and ``make own_checks_final_b`` passed every check on both: scan shift, four-state, reset, clock, floorplan and the strict deck. The hand-off views were made by ``make views``, and B's list of moved cells, final database against A's, holds 815 (1.66%). The final stage's pictures of both layouts are ``runs/layout_a_1_0_2.png`` and ``runs/layout_b_1_0_2.png``.
 
 In A's final database the worst setup path is still an SRAM read (``u_asc1.u_macro/A_DOUT[62]``, +0.801 ns) and the worst hold path an SRAM data input (``u_asc0.u_macro/A_DIN[13]``, +0.040 ns at the fast corner). Against release 1.0.1, setup is 0.023 ns lower on A and 0.157 ns higher on B, and hold at the fast corner is 0.013 and 0.008 ns higher.
 

@@ -52,6 +52,7 @@ Open items and known weaknesses. Apart from release 1.1's, none of them is a mis
 - In B the quadratic targets of a few correlator gates that join logic on both sides of `u_asc0` fall over the macro, and legalization puts them up to 400 um apart. The ECO buffers those nets (B's setup went from -1.558 ns before it to +0.248 ns).
 - Release 1.1's ECO is not signed off on either revision. No ECO database has passed the timing ECO stage, and `make signoff` with the ECO has not run: A's edit stage has not finished its detailed route, and B's timing ECO, whose first round takes 3.5 to 4 hours at 7 threads to its routed checkpoint and over 1.5 hours more for its antennas, has not ended (record "Release 1.1 ECO"). Repair on the global route in B's edit stage (`ECO_ROUTE_REPAIR`) reached -0.044 ns on the estimate, but its legalization failed on one new buffer (run `eco1_rrep_b`). `eco_patch.py` chooses the patch on random patterns and proves each patched register input with yosys before placement; sign-off's comparison with the RTL passed on A's ECO netlist.
 - The timing ECO's round 2 still held one router thread for 9 minutes in one test (record "Detailed routes of the timing ECO").
+- One CI dry run failed in sign-off's mutants step, whose bench did not start ("prlimit: failed to execute .../test=malformed.sh: Text file busy"), while sign-off runs of both revisions loaded the machine. The same commit passed all 17 steps when run again.
 
 ## Release history
 
